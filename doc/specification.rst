@@ -1,0 +1,466 @@
+Polmont-SPMV specification
+==========================
+
+Polmont-SPMV computes y = A x for a sparse FP32 matrix A that arrives as a stream of
+nonzeros. It is built in ASAP7 at 850 MHz (1.176 ns) as four placements of one hardened
+slice, ``spmv_slice``, inside the engine top level, ``spmv_engine``. Each slice has
+``LANES`` lanes (4, and 3 is allowed), and each lane reads its own copy of a tile of x of up
+to 2,048 columns. The top distributes the streams, loads x, collects y and holds the APB
+registers. The ports and registers that you see from outside are given in the interface
+document (*Polmont-SPMV interface*). This document gives the rules behind them.
+
+The row interleaving follows Dickov et al., "Row-interleaved streaming data flow
+implementation of Sparse Matrix Vector Multiplication in FPGA", section 3.2, in which four
+rows take turns on one accumulator. The packing of several rows into one beat, the padding
+marker, the block and bank rules and the result order below are this design's own.
+
+Data flow
+---------
+
+You program the engine over APB and set ``CTRL.ENABLE``. The memory-side fabric then
+sends three AXI4-Stream streams, and the engine returns y on a fourth.
+
+A pass multiplies the rows of A by one tile of x. It starts with the tile on the x stream:
+``N`` beats of eight FP32 values (1 <= ``N`` <= 256), column 8a+i of the tile in bits
+32i+31:32i of beat a, and ``x_tlast`` on the last beat. The tile then holds ``8N`` columns,
+which is the column limit of the pass. The nonzeros of the pass follow on the nonzero stream
+and the row lengths on the row-length stream. ``nz_tlast`` marks the last nonzero beat of the
+pass and ``rl_tlast`` the last row-length beat. A pass with no nonzero and no row still sends
+one nonzero beat, all padding, with ``nz_tlast``.
+
+The engine takes the streams in this order by its ready outputs, so the fabric may offer
+all three at once:
+
+#. After reset, and from the last nonzero beat of a pass, ``nz_tready`` stays low.
+#. The x stream is taken only while no pass is running and every slice has finished the
+   x reads of the previous pass (see `Pass sequencing`_).
+#. ``nz_tready`` rises once every slice has written the whole tile.
+#. The row-length stream is taken whenever the slices' length queues have room. Lengths of
+   the next pass may arrive early and wait behind the end of the current pass.
+
+The results of a pass are partial sums over one column tile. The vector unit adds the
+partial sums of the column tiles.
+
+Blocks and slices
+~~~~~~~~~~~~~~~~~
+
+The rows of a pass are cut into blocks of 1 to 1,024 rows. Each block uses one y bank,
+and blocks alternate between bank 0 and bank 1, counted from reset over all passes. Every
+block ends within its pass. Row r of a block belongs to slice r mod 4 and is that slice's
+row r/4 of the block (``res_row``), so a slice owns at most 256 rows of a block.
+
+The host permutes the rows of A so that each slice gets a similar number of nonzeros, and
+y returns in the permuted order. The integration notes describe the permutation that the
+reference model's stream writer uses.
+
+Nonzero stream
+~~~~~~~~~~~~~~
+
+A nonzero beat carries 4 x ``LANES`` lanes of 48 bits (``nz_tdata``). Lane i is bits
+48i+47:48i. Lanes ``LANES``s to ``LANES``s + ``LANES`` - 1 go to slice s, in lane order.
+
+.. list-table:: Lane format
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:0
+     - value
+     - FP32 value of the nonzero
+   * - 42:32
+     - column
+     - column within the tile, 0 to 2,047
+   * - 46:43
+     - reserved
+     - zero in a nonzero lane
+   * - 47
+     - pad
+     - 1 marks a padding lane, which carries nothing and claims no row
+
+A lane whose ``pad`` bit is 0 is used by a row (see `Packing`_). Bits 46:32 of such a lane
+are taken as one 15-bit column, and a column at or above the column limit of the pass
+raises ``err_column``. The row still counts the lane, and its result is then undefined.
+
+Row-length stream
+~~~~~~~~~~~~~~~~~
+
+A row-length beat (``rl_tdata``, 128 bits) has two 16-bit fields for each slice. Slice s
+has field 0 in bits 32s+15:32s and field 1 in bits 32s+31:32s+16, and field 0 comes first.
+
+.. list-table:: Field codes
+   :header-rows: 1
+
+   * - Code
+     - Meaning
+   * - ``0x0000`` to ``0x0800``, bit 12 clear
+     - a row of that length (0 to 2,048 nonzeros)
+   * - the same with bit 12 set
+     - a row that is the slice's last row of its block
+   * - ``0x8000``
+     - unused field, dropped
+   * - ``0x8001``
+     - the current block has no row for this slice
+   * - any other
+     - malformed: raises ``err_order`` and is dropped
+
+``rl_tlast`` ends the row lengths of a pass. Every slice gets an end-of-pass entry after
+its fields of that beat.
+
+Each slice takes its fields in stream order. A slice's sequence for one pass is therefore
+its rows in row order, each block closed by a row with bit 12 set or by ``0x8001``, and
+then the end of the pass.
+
+The stream writer fills the fields in the order of the nonzero beats in which the rows
+start. It walks the nonzero beats in order, and puts the rows that start in a beat into the
+current row-length beat while every slice's new fields fit. Otherwise it closes the beat with
+unused fields and opens the next one. A per-slice queue then holds only rows that its slice
+reaches with beats it has already been sent, so the two streams cannot deadlock with queues
+of a few entries.
+
+Packing
+~~~~~~~
+
+Each slice counts the nonzero beats of a pass from 0. Its k-th beat belongs to slot
+k mod 4. A slot holds one row at a time, and the four slots take turns on one accumulator.
+Within a beat the slice walks its lanes in order:
+
+* A padding lane is skipped.
+* If the slot holds a row that still needs nonzeros, the lane is that row's next nonzero.
+  The row ends at the lane that holds its last nonzero, and the slot is free again.
+* If the slot is free, the lane takes the next row from the slice's length queue. A row of
+  length n >= 1 starts with this lane as its first nonzero. A row of length 0 (an empty row)
+  uses the lane without its value and ends at once with the result +0.0.
+
+A row therefore uses max(n, 1) lanes, and rows start in row order within a slice. Padding
+may stand anywhere. The stream writer pads every lane of a free slot that has no row it may
+start, and the unused lanes at the end of a pass.
+
+A free slot that meets a non-padding lane waits for a length if the queue is empty. A
+non-padding lane that meets the end-of-pass entry raises ``err_order`` and is taken as
+padding.
+
+Two open blocks
+~~~~~~~~~~~~~~~
+
+At most two blocks are open at once. A slice keeps one credit for each y bank, both set
+after reset. It spends the credit of bank b mod 2 when it enters block b, with the block's
+first row or with its ``0x8001`` entry, and gets it back when the top reports that the bank
+is drained (a one-cycle pulse on ``bank_free[b mod 2]``). A slice without the credit holds
+its beat until the pulse comes.
+
+The stream writer keeps to these rules, so that a legal stream never waits forever:
+
+* No row of block b+2 starts until every slice has ended every row of block b.
+* A row of block b+2 starts only in a later nonzero beat than the beat in which the last row
+  of block b ends, in any slice. The lanes after that last row are padding.
+
+A slice that waits for the credit of a bank while one of its own slots still holds a row of
+a block on that bank raises ``err_order``, because that bank can never drain.
+
+Pass sequencing
+~~~~~~~~~~~~~~~
+
+When a slice has processed the beat that carries ``nz_tlast``, it checks that every slot
+is free and that the head of its length queue is the end-of-pass entry, and takes that entry.
+When the beat's x reads are done, the slice sends a one-cycle ``pass_done`` pulse to the
+top. The x loader starts the next tile only after all four pulses of the pass, so the last
+beat never reads a word of the next tile.
+
+A slot still holding a row at the end of the pass, or a row entry in place of the
+end-of-pass entry, raises ``err_order``. The slice then drops its length entries up to and
+including the next end-of-pass entry, frees its slots and still sends ``pass_done``. The y
+of that pass is undefined, and the y stream may stop at the broken block.
+
+Results and y
+~~~~~~~~~~~~~
+
+A slice returns at most one result a cycle with its block row (``res_row``) and bank
+(``res_bank``), in the order of the lanes at which the rows end. Rows closed in the adder
+tree, empty rows and rows closed in the accumulator are delayed to one latency, so this
+order holds across the three kinds.
+
+The y collector writes each result into the y RAMs and sends y in row order, one beat of
+four rows, row 4a+i of the block in bits 32i+31:32i of beat a. A beat leaves as soon as its
+four rows are written. Words for rows past the end of the block are zero. ``y_tlast`` marks
+the last beat of a block. Once that beat has left, the bank is free again and every slice
+gets the ``bank_free`` pulse.
+
+The top knows the number of rows in each block from the row-length stream. The y
+collector uses it to find the last beat of a block and the words past its end.
+
+Arithmetic
+----------
+
+The arithmetic is IEEE-754 binary32 with round to nearest even, with these changes:
+
+* A subnormal input is taken as zero of the same sign.
+* The exact result is rounded to 24 significant bits with an unbounded exponent. A rounded
+  result below 2^-126 in magnitude becomes zero of the same sign, and one at or above 2^128
+  becomes infinity of the same sign.
+* Every NaN result is the quiet NaN ``0x7FC00000``. Infinity times zero and the sum of
+  infinities of opposite signs are NaN.
+* An exact zero sum is +0.0, unless both operands are -0.0.
+
+Each product is rounded before it is added. The order of the additions is fixed as follows,
+and the reference model reproduces it bit for bit.
+
+Adder tree
+~~~~~~~~~~
+
+Within one beat, the products of one row are added by a binary tree over lane positions.
+The first level adds lanes 0 and 1, and lanes 2 and 3. The second level adds the two results.
+At each adder, an operand whose lanes hold no product of that row is absent, and an adder
+with one operand passes it on unchanged. With three lanes, lane 2 has no partner at the first
+level.
+
+For example, a row on lanes 1, 2 and 3 of a beat sums to p1 + (p2 + p3), and a row on
+lanes 0, 1 and 2 to (p0 + p1) + p2.
+
+Accumulator
+~~~~~~~~~~~
+
+Each slot has one partial sum P. A row that ends in the beat in which it starts is closed
+in the tree, and its result is the tree's sum. For a row that spans beats:
+
+#. In its first beat, P is the tree's sum of its lanes there.
+#. In each later beat with lanes of the row, P becomes P + H, where H is the tree's sum of
+   the row's lanes in that beat.
+#. In the beat that holds its last nonzero, P + H is the row's result.
+
+Beat k+4 of a slot reads the sum that beat k wrote, so the loop is exactly four cycles at
+full rate: slot read, a two-cycle add, and write-back with forwarding. Bubbles in the stream
+never misalign the slots, because every beat carries its slot.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Job
+   * - top
+     - nonzero distributor
+     - Registers the nonzero beat at the pins and hands each slice its lanes. A beat is
+       taken only when every slice can take it.
+   * - top
+     - row-length distributor
+     - Hands each slice its fields and the end-of-pass entries, drops unused fields, and
+       counts each block's rows for the y collector.
+   * - top
+     - x loader
+     - Counts x beats to an address and broadcasts each beat to every slice, between passes.
+   * - top
+     - y collector
+     - Writes results into the y RAMs and drains them in row order.
+   * - top
+     - engine control
+     - Pass sequencing, enable and drain, the engine-level clock gate, errors, counters and
+       the interrupt.
+   * - top
+     - APB bridge
+     - APB slave in the ``pclk`` domain. The registers live in the ``clk`` domain and are
+       reached over a four-phase request and acknowledge handshake.
+   * - slice
+     - ingress queue
+     - Input FIFO for nonzero beats, deep enough to cover the top's ready latency.
+   * - slice
+     - row-length unit
+     - Keeps each slot's row and remaining count, marks row ends and padding on every lane,
+       numbers rows within the block, keeps the bank credits and turns empty rows into +0.0.
+   * - slice
+     - lane (``LANES`` of them)
+     - Selects the x bank from the column, enables it only for a valid nonzero, selects the
+       32-bit word and multiplies.
+   * - slice
+     - segmented adder tree
+     - Adds the products of each row within the beat.
+   * - slice
+     - accumulator
+     - Four slot partial sums and one FP32 adder.
+   * - slice
+     - result queue
+     - Orders and delays results to one latency and sends one a cycle. It stops the
+       slice's ingress early enough to hold every result still in flight.
+
+The slice pipeline, in cycles of 1.176 ns: ingress register, ingress queue, row-length
+unit, x bank address register, SRAM read (218 ps clock to output in its typical view, with
+a 10% derate), word select and register, multiply in three stages, tree in four stages,
+accumulator loop, result queue. The register that captures read data is loaded in the cycle
+after every read and never stalls. Every pipeline stage loads only with a valid beat, so
+that synthesis turns the stage enables into clock gates. Every port of the engine and of the
+slice is registered next to its pin, and every path from a slice to the west column has at
+least one pipeline register in the north band.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Size (um)
+     - Count
+     - Use
+   * - x bank
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 2 a lane, 32 in all
+     - Column c is in bank c[2], address c[10:3], word c[1:0]. Beat a of the tile writes
+       address a of both banks of every lane.
+   * - y RAM
+     - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - 2 a slice, 8 in all
+     - Slice s has an even and an odd RAM. Its row j of a block on bank b is in RAM
+       j mod 2 at address 128b + j/2.
+
+Both macros have a single read-write port, one clock and their pins on one edge on M4. They
+are instantiated only inside the wrappers ``x_bank`` and ``y_bank``. A RAM is enabled only for
+a real access, so an idle cycle enables none. An x bank is enabled only for a valid nonzero of
+its lane that selects it, or for an x write.
+
+Splitting each slice's y rows into even and odd RAMs leaves each RAM a free cycle in every
+other cycle when rows of four nonzeros end one a cycle, and the drain reads in those cycles.
+A write has priority over a drain read of the same RAM.
+
+The kit's simulation model of each macro ORs a write into the old word. Every simulation of
+this project therefore uses the project's own model of each macro (``sim/``), with the same
+ports, a write that replaces the word, and read data unknown after a cycle without an
+enable.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 1.176 ns in ``func``, 10 ns in ``shift``
+     - everything but the APB bridge's slave side
+   * - ``pclk``
+     - 10 ns, asynchronous to ``clk``
+     - APB slave side, bridge status, interrupt output
+
+Setup uncertainty is 35 ps and hold uncertainty 8 ps for both clocks. The modes are
+``func`` and ``shift`` (scan shift, ``scan_en`` high).
+
+Each reset (``rst_n`` for ``clk``, ``presetn`` for ``pclk``) is asserted asynchronously at
+its pin, synchronized inside and used synchronously, because ASAP7 scan flops have no reset
+pin. The internal core reset is stretched to 16 cycles so that it passes every reset
+pipeline register, and while it is asserted every clock gate of the ``clk`` domain is open.
+``test_mode`` bypasses the reset synchronizers.
+
+While a domain is in reset, none of its ports accepts a transfer. A core reset alone stops
+the streams, empties every queue and pipeline, and returns every engine register to its reset
+value. The APB side sees every core reset, however short. After reset the core side raises a
+notice that stays until the APB side has acknowledged it. The bridge then sets
+``BRIDGE.CORE_RESET``, ends an access that was pending across the reset with ``pslverr``, and
+the core side takes no request until it has seen the request line low. While the core is in
+reset, an access to an engine register ends at once with ``pslverr``. An APB reset alone
+leaves the engine's traffic and registers untouched and holds ``irq`` low.
+
+Enable and clock gating
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Clearing ``CTRL.ENABLE`` stops the engine at a beat boundary. The ready outputs of the
+three inbound streams fall first. Work in flight then drains, y included, and only then does
+the engine-level gate close, so no handshake output is frozen high. Setting the bit again
+resumes the pass where it stopped.
+
+Clock gating has three levels on ``clk``, plus the stage enables. An engine-level gate
+near the clock root stops the slices and the top's datapath while the engine is disabled or
+idle. A slice-level gate at each slice's clock root and a lane-level gate for each lane stop
+what is idle inside the slice. At 40% input duty with spread bubbles the unit gates rarely
+close, so the stage enables carry the power saving there. At least 92% of the flops sit
+behind a clock gate. Each gate has a test enable driven by ``scan_en``.
+
+Scan
+~~~~
+
+Full scan uses ASAP7 scan flops in chains of at most 1,000 flops, each chain in one clock
+domain and stitched by placement. No chain ends on the first stage of a synchronizer. The
+slice declares its scan ports in its RTL (outputs tied low there) so that its LEF and RTL
+agree, and the flow rewires them.
+
+Errors
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flag
+     - Raised when
+   * - ``COLUMN``
+     - a nonzero lane has a column at or above the column limit of its pass
+   * - ``ORDER``
+     - a row-length field is malformed, a slice gets more than 256 rows of one block, a
+       non-padding lane meets the end of a pass, a pass ends with a row still open or with a
+       row entry in place of its end, or a slice waits for a bank that its own open row holds
+   * - ``TILE``
+     - an x tile reaches 256 beats without ``x_tlast``. The 256th beat then ends the tile.
+
+A stream that breaks the rules is always reported. The engine may stop after an ``ORDER``
+error, and a core reset brings it back.
+
+Floorplan and power
+-------------------
+
+The engine is a strip between the memory-side fabric to the north and the vector unit to
+the south. Its inbound streams are on the north edge, y on the south edge at the west end,
+and APB, interrupt and scan on the west edge. The core clock enters at the north edge
+centre, where the engine-level gate sits, and enters each slice at its north edge centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place
+     - Contents
+   * - west column
+     - x = 0, about 56 um wide
+     - APB bridge and engine control in the north part, the y collector and its eight y RAMs
+       in the south part, y pins under them
+   * - slices 0 to 3
+     - in a row east of the west column, R0, flush with the south edge, channels of 10 um
+       at most
+     - one ``spmv_slice`` each
+   * - north band
+     - above the slices, about 5 um
+     - nonzero and row-length registers above their slices, the x loader and the x
+       broadcast's repeaters and pipeline registers, pipeline registers on every path from a
+       slice to the west column
+
+Inside a slice, the eight x RAMs sit in a row along the south edge as four facing pairs,
+one pair a lane. The left RAM of a pair is MY and the right one R0, so both face a pin
+channel of 6 to 8 um that holds the lane's address, enable, write and read-select logic and
+the hold buffers that the RAM pins need. The lane's multiplier sits above its pair. The tree,
+accumulator and result queue sit in the middle of the logic band, and the ingress queue and
+row-length unit along the north edge, next to the pins.
+
+Slices route signals on M1 to M5 and keep their power on M1, M2 and M5, with M5 straps as
+their power pins. The top routes on M1 to M7 and crosses the slices on M6 and M7. The top
+grid adds M6 straps over the slices, joined to the slice pins, M7, and M8 and M9 fed from
+bumps at a 50 um pitch for each rail. The static IR limit of 3% at 1.25 times full load is
+2.4% at full load, shared as 0.6% in the slice and 1.8% at the top. Each x RAM counts 3 mW
+and each y RAM 1 mW in that analysis, as estimates.
+
+Sizes
+~~~~~
+
+Utilization counts every standard cell and every RAM over the core: 54% in a slice and
+52% at the engine, slices included. The sizes below are recomputed from each synthesis and
+recorded with the runs.
+
+Throughput
+----------
+
+The engine sustains 16 nonzeros a cycle (12 with three lanes) for rows of four or more
+nonzeros, lost only at pass ends and where the two-block rule holds a slice. Shorter rows
+are limited by the result port of one result a slice a cycle.
