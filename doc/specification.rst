@@ -80,7 +80,9 @@ A nonzero beat carries 4 x ``LANES`` lanes of 48 bits (``nz_tdata``). Lane i is 
 
 A lane whose ``pad`` bit is 0 is used by a row (see `Packing`_). Bits 46:32 of such a lane
 are taken as one 15-bit column, and a column at or above the column limit of the pass
-raises ``err_column``. The row still counts the lane, and its result is then undefined.
+raises ``err_column``, for the lane of an empty row too. The row still counts the lane, and
+its result is then undefined. The stream writer puts column 0 into the lane of an empty
+row.
 
 Row-length stream
 ~~~~~~~~~~~~~~~~~
@@ -106,6 +108,10 @@ has field 0 in bits 32s+15:32s and field 1 in bits 32s+31:32s+16, and field 0 co
 
 ``rl_tlast`` ends the row lengths of a pass. Every slice gets an end-of-pass entry after
 its fields of that beat.
+
+The fields of rows that start in one nonzero beat go into one row-length beat together.
+Where a slice has more than two of them (empty rows, or several ``0x8001`` entries), they
+go on into the next row-length beats.
 
 Each slice takes its fields in stream order. A slice's sequence for one pass is therefore
 its rows in row order, each block closed by a row with bit 12 set or by ``0x8001``, and
@@ -155,8 +161,21 @@ The stream writer keeps to these rules, so that a legal stream never waits forev
 * A row of block b+2 starts only in a later nonzero beat than the beat in which the last row
   of block b ends, in any slice. The lanes after that last row are padding.
 
-A slice that waits for the credit of a bank while one of its own slots still holds a row of
-a block on that bank raises ``err_order``, because that bank can never drain.
+A slice enters a block with no row for it (``0x8001``) when a free slot next meets a
+non-padding lane, ahead of the row behind the entry, or at the end of the pass, ahead of the
+end-of-pass entry. A slice may take the entry earlier, as long as it holds no beat for it.
+
+A slice that must hold a beat for the credit of a bank while one of its own slots still
+holds a row of a block on that bank raises ``err_order``, because that bank can never drain.
+This is the case of a beat that ends the slice's last row of block b and starts its first
+row of block b+2.
+
+A stream that starts block b+2 in one slice while another slice still holds a row of
+block b breaks the first rule. The slices may then stop with no error raised, because no
+single unit sees both slices. Other broken block structures give undefined y and may go
+unreported: slices that close different numbers of blocks in one pass, a block in which
+every slice sends ``0x8001``, a ``0x8001`` inside an open block, or a pass that ends inside
+a block.
 
 Pass sequencing
 ~~~~~~~~~~~~~~~
@@ -182,7 +201,7 @@ order holds across the three kinds.
 
 The y collector writes each result into the y RAMs and sends y in row order, one beat of
 four rows, row 4a+i of the block in bits 32i+31:32i of beat a. A beat leaves as soon as its
-four rows are written. Words for rows past the end of the block are zero. ``y_tlast`` marks
+four rows are written, and every beat of block b leaves before the first of block b+1. Words for rows past the end of the block are zero. ``y_tlast`` marks
 the last beat of a block. Once that beat has left, the bank is free again and every slice
 gets the ``bank_free`` pulse.
 
@@ -404,7 +423,8 @@ Errors
        non-padding lane meets the end of a pass, a pass ends with a row still open or with a
        row entry in place of its end, or a slice waits for a bank that its own open row holds
    * - ``TILE``
-     - an x tile reaches 256 beats without ``x_tlast``. The 256th beat then ends the tile.
+     - an x tile reaches 256 beats without ``x_tlast``. The 256th beat then ends the tile,
+       and the pass runs with the whole tile.
 
 A stream that breaks the rules is always reported. The engine may stop after an ``ORDER``
 error, and a core reset brings it back.
