@@ -109,7 +109,9 @@ module row_length_queue #(
   // Hold a block's end until the y collector has room for its count
   assign block_end = (chosen_row && chosen_last) || chosen_empty;
   assign room = !block_end || blocks_q != $clog2(BLOCKS+1)'(BLOCKS);
-  assign load = head_valid && (!valid_q || rl_ready) && room;
+  // Send one entry a cycle while the slice's ready is up; the slice takes every entry
+  // that it sees valid, and its ready leaves room for the entries still on the way.
+  assign load = head_valid && rl_ready && room;
   assign pop = load && (take_end || (take_first && !head_field[1][ENTRY_WIDTH-1] && !head_end) || (take_second && !head_end));
 
   always_ff @(posedge clk) begin
@@ -126,10 +128,8 @@ module row_length_queue #(
   always_ff @(posedge clk) begin
     if (reset) begin
       valid_q <= 1'b0;
-    end else if (load) begin
-      valid_q <= 1'b1;
-    end else if (rl_ready) begin
-      valid_q <= 1'b0;
+    end else begin
+      valid_q <= load;
     end
   end
 
@@ -199,6 +199,6 @@ module row_length_queue #(
   end
 
   assign order_error = decode_error_q || count_error_q;
-  assign active = (head_valid && (!valid_q || rl_ready)) || (valid_q && rl_ready) || block_valid_q || decode_error_q || count_error_q;
+  assign active = (head_valid && rl_ready) || valid_q || block_valid_q || decode_error_q || count_error_q;
 
 endmodule

@@ -67,10 +67,10 @@ module slice_return (
   assign slice_bank_free = bank_free_q;
   assign band_bank_free = bank_free_q;
 
-  // Take results whenever out of reset
+  // Keep the ready up outside reset
   // The y collector never refuses a result, because a write has priority over a drain
-  // read and a result's bank is never drained before its block ends, so the registered
-  // ready stays high and the stages below never hold a result.
+  // read and a result's bank is never drained before its block ends, so the stages below
+  // never hold a result. The slice sends a result in every cycle that shows res_valid.
   always_ff @(posedge clk) begin
     if (reset) begin
       ready_q <= 1'b0;
@@ -87,13 +87,13 @@ module slice_return (
       band_valid_q <= 1'b0;
       west_valid_q <= 1'b0;
     end else begin
-      band_valid_q <= res_valid && ready_q;
+      band_valid_q <= res_valid;
       west_valid_q <= band_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (res_valid && ready_q) begin
+    if (res_valid) begin
       band_row_q <= res_row;
       band_bank_q <= res_bank;
       band_data_q <= res_data;
