@@ -1,0 +1,392 @@
+// Row-length unit
+module slice_row_length #(
+  parameter int LANES = 4,
+  parameter int XREAD_LATENCY = 3,
+  parameter int ROOM_WIDTH = 5
+) (
+  input  logic                      clk,
+  input  logic                      reset,
+
+  input  logic                      beat_ready,
+  input  logic                      beat_last,
+  input  logic [48*LANES-1:0]       beat_data,
+  output logic                      beat_read,
+  input  logic [11:0]               col_limit,
+
+  input  logic                      feed_write,
+  input  logic                      feed_end,
+  input  logic [11:0]               feed_length,
+  input  logic [7:0]                feed_row,
+  input  logic                      feed_bank,
+  output logic                      window_room,
+  output logic                      flush_drop,
+  input  logic                      credit_wait,
+  input  logic                      wait_bank,
+  input  logic                      row_waiting,
+
+  input  logic [ROOM_WIDTH-1:0]     result_room,
+  output logic [$clog2(LANES+1)-1:0] result_reserve,
+
+  output logic                      beat_valid,
+  output logic [1:0]                beat_slot,
+  output logic                      head_open,
+  output logic                      tail_open,
+  output logic [LANES-1:0]          lane_nz,
+  output logic [LANES-1:0]          lane_empty,
+  output logic [LANES-1:0]          lane_start,
+  output logic [LANES-1:0]          lane_end,
+  output logic [32*LANES-1:0]       lane_value,
+  output logic [11*LANES-1:0]       lane_column,
+  output logic [8*LANES-1:0]        end_row,
+  output logic [LANES-1:0]          end_bank,
+
+  output logic                      err_column,
+  output logic                      err_order,
+  output logic                      pass_done,
+  output logic                      busy
+);
+
+  // Saturated lengths: a row with SATURATED or more lanes left cannot end within the beat
+  localparam int SATURATED = LANES + 1;
+  localparam int CODE_WIDTH = $clog2(SATURATED + 1);
+  localparam int INDEX_WIDTH = $clog2(LANES + 1);
+  localparam int POSITION_WIDTH = $clog2(LANES);
+  localparam int XREAD_WIDTH = $clog2(XREAD_LATENCY + 2);
+
+  typedef enum logic [1:0] {
+    RUN,
+    PASS_END,
+    FLUSH,
+    DONE
+  } state_t;
+
+  state_t state_q;
+
+  // Window of length entries
+  logic                   window_end_q    [LANES];
+  logic [11:0]            window_length_q [LANES];
+  logic [CODE_WIDTH-1:0]  window_code_q   [LANES];
+  logic [7:0]             window_row_q    [LANES];
+  logic                   window_bank_q   [LANES];
+  logic [INDEX_WIDTH-1:0] window_count_q;
+
+  // Slot state
+  logic [1:0]             slot_q;
+  logic [3:0]             open_q;
+  logic [CODE_WIDTH-1:0]  remaining_code_q [4];
+  logic [11:0]            remaining_q      [4];
+  logic [7:0]             slot_row_q       [4];
+  logic                   slot_bank_q      [4];
+
+  // Deferred update of the remaining count
+  logic                   pending_q;
+  logic [1:0]             pending_slot_q;
+  logic [11:0]            pending_base_q;
+  logic [INDEX_WIDTH-1:0] pending_used_q;
+
+  logic [XREAD_WIDTH-1:0] xread_q;
+  logic                   reported_q;
+
+  // Walk results
+  logic                   open;
+  logic [CODE_WIDTH-1:0]  remaining;
+  logic [INDEX_WIDTH-1:0] taken;
+  logic [POSITION_WIDTH-1:0] source;
+  logic                   from_head;
+  logic [INDEX_WIDTH-1:0] used;
+  logic                   need_more;
+  logic                   meets_end;
+  logic [LANES-1:0]       nz_d;
+  logic [LANES-1:0]       empty_d;
+  logic [LANES-1:0]       start_d;
+  logic [LANES-1:0]       end_d;
+  logic [8*LANES-1:0]     end_row_d;
+  logic [LANES-1:0]       end_bank_d;
+  logic [LANES-1:0]       over_limit;
+  logic [INDEX_WIDTH-1:0] ends;
+
+  logic                   consume;
+  logic                   present;
+  logic [INDEX_WIDTH-1:0] pop;
+  logic                   end_found;
+  logic [INDEX_WIDTH-1:0] end_index;
+  logic                   start_flush;
+  logic                   finish_end;
+  logic                   raise_wait;
+  logic [11:0]            remaining_next;
+  logic [CODE_WIDTH-1:0]  feed_code;
+
+  // Walk the lanes of the beat in order
+  always_comb begin
+    open = open_q[slot_q];
+    remaining = remaining_code_q[slot_q];
+    taken = '0;
+    source = '0;
+    from_head = 1'b1;
+    used = '0;
+    need_more = 1'b0;
+    meets_end = 1'b0;
+    nz_d = '0;
+    empty_d = '0;
+    start_d = '0;
+    end_d = '0;
+    for (int i = 0; i < LANES; i++) begin
+      if (!beat_data[48*i+47] && !need_more) begin
+        if (open) begin
+          nz_d[i] = 1'b1;
+          used = used + 1'b1;
+          if (remaining == CODE_WIDTH'(1)) begin
+            end_d[i] = 1'b1;
+            open = 1'b0;
+          end else if (remaining != CODE_WIDTH'(SATURATED)) begin
+            remaining = remaining - 1'b1;
+          end
+        end else if (taken >= window_count_q) begin
+          need_more = 1'b1;
+        end else if (window_end_q[POSITION_WIDTH'(taken)]) begin
+          meets_end = 1'b1;
+        end else begin
+          start_d[i] = 1'b1;
+          source = POSITION_WIDTH'(taken);
+          from_head = 1'b0;
+          taken = taken + 1'b1;
+          used = INDEX_WIDTH'(1);
+          if (window_code_q[source] == '0) begin
+            empty_d[i] = 1'b1;
+            end_d[i] = 1'b1;
+          end else if (window_code_q[source] == CODE_WIDTH'(1)) begin
+            nz_d[i] = 1'b1;
+            end_d[i] = 1'b1;
+          end else begin
+            nz_d[i] = 1'b1;
+            open = 1'b1;
+            remaining = (window_code_q[source] == CODE_WIDTH'(SATURATED)) ? CODE_WIDTH'(SATURATED) : window_code_q[source] - 1'b1;
+          end
+        end
+      end
+      end_row_d[8*i +: 8] = from_head ? slot_row_q[slot_q] : window_row_q[source];
+      end_bank_d[i] = from_head ? slot_bank_q[slot_q] : window_bank_q[source];
+    end
+  end
+
+  // Compare each column with the tile's column limit
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      over_limit[i] = beat_data[48*i+32 +: 15] >= {3'b000, col_limit};
+    end
+  end
+
+  // Count the row ends of the beat
+  always_comb begin
+    ends = '0;
+    for (int i = 0; i < LANES; i++) begin
+      ends = ends + INDEX_WIDTH'(end_d[i]);
+    end
+  end
+
+  // Take the beat when it has its rows and the result queue has room for its ends
+  assign consume = (state_q == RUN) && beat_ready && !need_more && (ROOM_WIDTH'(ends) <= result_room);
+  assign present = consume && ((nz_d | empty_d) != '0);
+  assign beat_read = consume;
+  assign result_reserve = present ? ends : '0;
+
+  // Find the first pass end in the window
+  always_comb begin
+    end_found = 1'b0;
+    end_index = '0;
+    for (int i = LANES - 1; i >= 0; i--) begin
+      if (window_end_q[i] && INDEX_WIDTH'(i) < window_count_q) begin
+        end_found = 1'b1;
+        end_index = INDEX_WIDTH'(i);
+      end
+    end
+  end
+
+  // Check the pass end
+  assign start_flush = (state_q == PASS_END) && ((open_q != 4'd0) || (window_count_q != '0 && !window_end_q[0]) || (window_count_q == '0 && row_waiting));
+  assign finish_end = ((state_q == PASS_END) && !start_flush && window_count_q != '0) || ((state_q == FLUSH) && end_found);
+  assign flush_drop = (state_q == FLUSH) && !end_found;
+
+  // Select how many window entries leave
+  always_comb begin
+    pop = '0;
+    if (state_q == RUN && consume) begin
+      pop = taken;
+    end else if (state_q == PASS_END && finish_end) begin
+      pop = INDEX_WIDTH'(1);
+    end else if (state_q == FLUSH) begin
+      pop = end_found ? end_index + 1'b1 : window_count_q;
+    end
+  end
+
+  assign window_room = window_count_q < INDEX_WIDTH'(LANES);
+  assign feed_code = (feed_length >= 12'(SATURATED)) ? CODE_WIDTH'(SATURATED) : CODE_WIDTH'(feed_length);
+
+  // Shift the window and append the feeder's entry
+  always_ff @(posedge clk) begin
+    if (pop != '0 || feed_write) begin
+      for (int i = 0; i < LANES; i++) begin
+        if (INDEX_WIDTH'(i) + pop < window_count_q) begin
+          window_end_q[i] <= window_end_q[POSITION_WIDTH'(INDEX_WIDTH'(i) + pop)];
+          window_length_q[i] <= window_length_q[POSITION_WIDTH'(INDEX_WIDTH'(i) + pop)];
+          window_code_q[i] <= window_code_q[POSITION_WIDTH'(INDEX_WIDTH'(i) + pop)];
+          window_row_q[i] <= window_row_q[POSITION_WIDTH'(INDEX_WIDTH'(i) + pop)];
+          window_bank_q[i] <= window_bank_q[POSITION_WIDTH'(INDEX_WIDTH'(i) + pop)];
+        end else if (INDEX_WIDTH'(i) + pop == window_count_q) begin
+          window_end_q[i] <= feed_end;
+          window_length_q[i] <= feed_length;
+          window_code_q[i] <= feed_code;
+          window_row_q[i] <= feed_row;
+          window_bank_q[i] <= feed_bank;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      window_count_q <= '0;
+    end else begin
+      window_count_q <= window_count_q - pop + INDEX_WIDTH'(feed_write);
+    end
+  end
+
+  // Track the pass
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      state_q <= RUN;
+      slot_q <= 2'd0;
+      xread_q <= '0;
+    end else begin
+      if (xread_q != '0) begin
+        xread_q <= xread_q - 1'b1;
+      end
+      case (state_q)
+        RUN: begin
+          if (consume) begin
+            slot_q <= slot_q + 2'd1;
+            if (beat_last) begin
+              state_q <= PASS_END;
+              xread_q <= XREAD_WIDTH'(XREAD_LATENCY + 1);
+            end
+          end
+        end
+        PASS_END: begin
+          if (start_flush) begin
+            state_q <= FLUSH;
+          end else if (finish_end) begin
+            state_q <= DONE;
+          end
+        end
+        FLUSH: begin
+          if (finish_end) begin
+            state_q <= DONE;
+          end
+        end
+        DONE: begin
+          if (xread_q == '0) begin
+            state_q <= RUN;
+            slot_q <= 2'd0;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign pass_done = (state_q == DONE) && (xread_q == '0);
+
+  // Keep each slot's open row
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      open_q <= 4'd0;
+    end else if (start_flush) begin
+      open_q <= 4'd0;
+    end else if (consume) begin
+      open_q[slot_q] <= open;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (consume && open && !from_head) begin
+      slot_row_q[slot_q] <= window_row_q[source];
+      slot_bank_q[slot_q] <= window_bank_q[source];
+    end
+  end
+
+  // Defer the 12-bit remaining count, which the slot needs again four beats later at the earliest
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pending_q <= 1'b0;
+    end else begin
+      pending_q <= consume && open;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (consume && open) begin
+      pending_slot_q <= slot_q;
+      pending_base_q <= from_head ? remaining_q[slot_q] : window_length_q[source];
+      pending_used_q <= used;
+    end
+  end
+
+  assign remaining_next = pending_base_q - 12'(pending_used_q);
+
+  always_ff @(posedge clk) begin
+    if (pending_q) begin
+      remaining_q[pending_slot_q] <= remaining_next;
+      remaining_code_q[pending_slot_q] <= (remaining_next >= 12'(SATURATED)) ? CODE_WIDTH'(SATURATED) : CODE_WIDTH'(remaining_next);
+    end
+  end
+
+  // Register the beat descriptor
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= present;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (present) begin
+      beat_slot <= slot_q;
+      head_open <= open_q[slot_q];
+      tail_open <= open;
+      lane_nz <= nz_d;
+      lane_empty <= empty_d;
+      lane_start <= start_d;
+      lane_end <= end_d;
+      end_row <= end_row_d;
+      end_bank <= end_bank_d;
+      for (int i = 0; i < LANES; i++) begin
+        lane_value[32*i +: 32] <= beat_data[48*i +: 32];
+        lane_column[11*i +: 11] <= beat_data[48*i+32 +: 11];
+      end
+    end
+  end
+
+  // Report a wait for a bank that one of the slice's own open rows holds, once a wait
+  always_comb begin
+    raise_wait = 1'b0;
+    for (int s = 0; s < 4; s++) begin
+      if (open_q[s] && slot_bank_q[s] == wait_bank) begin
+        raise_wait = 1'b1;
+      end
+    end
+    raise_wait = raise_wait && (state_q == RUN) && beat_ready && need_more && credit_wait && !reported_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reported_q <= 1'b0;
+    end else begin
+      reported_q <= credit_wait && (reported_q || raise_wait);
+    end
+  end
+
+  assign err_column = present && (((nz_d | empty_d) & over_limit) != '0);
+  assign err_order = (consume && meets_end) || start_flush || raise_wait;
+  assign busy = (state_q != RUN) || pending_q || beat_valid;
+
+endmodule
