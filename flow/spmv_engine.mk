@@ -1,0 +1,77 @@
+# spmv_engine flow targets
+include flow/common/flow.mk
+
+ENGINE_BUILD ?= build/spmv_engine
+ENGINE_CONFIG = flow/spmv_engine/config.mk
+ENGINE_RESULTS = $(ENGINE_BUILD)/results/asap7/spmv_engine/base
+ENGINE_RTL = $(or $(ENGINE_RTL_FILES),$(sort $(wildcard rtl/common/*.sv rtl/engine/*.sv)))
+ENGINE_SLICE_LEF ?= $(ENGINE_BUILD)/slice/spmv_slice.lef
+ENGINE_SLICE_LIB ?= $(ENGINE_BUILD)/slice/spmv_slice_slow.lib
+ENGINE_ORFS = $(call orfs,$(ENGINE_CONFIG),$(ENGINE_BUILD)) \
+	ENGINE_SLICE_LEF=$(abspath $(ENGINE_SLICE_LEF)) ENGINE_SLICE_LIB=$(abspath $(ENGINE_SLICE_LIB)) \
+	$(if $(ENGINE_RTL_FILES),ENGINE_RTL_FILES='$(abspath $(ENGINE_RTL_FILES))')
+
+.PHONY: engine-synth engine-floorplan engine-place
+
+# Synthesis
+$(ENGINE_BUILD)/synth.stamp: FORCE
+	@$(FLOW_STAMP) $@ --files $(ENGINE_RTL) $(ENGINE_CONFIG) flow/spmv_engine/flow.sdc \
+		constraints/spmv_engine.func.sdc flow/common/synth.tcl $(ENGINE_SLICE_LIB) \
+		--values '$(FLOW_DONT_USE)'
+
+$(ENGINE_BUILD)/synth.v: $(ENGINE_BUILD)/synth.stamp
+	rm -rf $(ENGINE_RESULTS)/1_*
+	@echo "engine: synthesis, log in $(ENGINE_BUILD)/synth.log"
+	@$(ENGINE_ORFS) $(abspath $(ENGINE_RESULTS))/1_2_yosys.v >$(ENGINE_BUILD)/synth.log 2>&1 \
+		|| { tail -n 40 $(ENGINE_BUILD)/synth.log; exit 1; }
+	cp $(ENGINE_RESULTS)/1_2_yosys.v $@
+
+engine-synth: $(ENGINE_BUILD)/synth.v
+
+# Stages after synthesis, each an OpenROAD session on the previous database
+ENGINE_THREADS = 4
+ENGINE_REPORTS = $(ENGINE_BUILD)/reports
+ENGINE_SLICE_CONTENT ?=
+ENGINE_FLOW_SDC = flow/spmv_engine/flow.sdc constraints/spmv_engine.func.sdc
+ENGINE_VIEWS = flow/spmv_engine/views.tcl flow/common/rc.tcl $(ENGINE_SLICE_LEF) $(ENGINE_SLICE_LIB)
+engine_stage = @echo "engine: $(1)" && mkdir -p $(ENGINE_REPORTS) && \
+	PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	ENGINE_SLICE_LEF=$(abspath $(ENGINE_SLICE_LEF)) ENGINE_SLICE_LIB=$(abspath $(ENGINE_SLICE_LIB)) \
+	ENGINE_SLICE_CONTENT=$(ENGINE_SLICE_CONTENT) ENGINE_NETLIST=$(ENGINE_BUILD)/synth.v \
+	ENGINE_SDC=$(CURDIR)/constraints/spmv_engine.func.sdc ENGINE_REPORTS=$(ENGINE_REPORTS) \
+	ENGINE_IN=$(2) ENGINE_OUT=$(3) ENGINE_MODE=$(4) ENGINE_DONT_USE='$(FLOW_DONT_USE)' \
+	SCAN_MAX_LENGTH=1000 \
+	openroad -no_init -no_splash -threads $(ENGINE_THREADS) -exit flow/spmv_engine/$(1).tcl \
+	>$(ENGINE_REPORTS)/$(1).log 2>&1 && grep -h '^$(1):' $(ENGINE_REPORTS)/$(1).log \
+	|| { tail -n 40 $(ENGINE_REPORTS)/$(1).log; exit 1; }
+
+# Floorplan: die, macros, pins, taps and grid
+$(ENGINE_BUILD)/2_1_floorplan.stamp: FORCE $(ENGINE_BUILD)/synth.v
+	@$(FLOW_STAMP) $@ --files $(ENGINE_BUILD)/synth.v flow/spmv_engine/floorplan.tcl $(ENGINE_VIEWS) \
+		--values '$(ENGINE_SLICE_CONTENT)'
+$(ENGINE_BUILD)/2_1_floorplan.odb: $(ENGINE_BUILD)/2_1_floorplan.stamp
+	$(call engine_stage,floorplan,,$@)
+
+# One stage after another: $(call engine_step,SCRIPT,STAGE,PREVIOUS,OTHER_INPUTS)
+define engine_step
+$(ENGINE_BUILD)/$(2).stamp: FORCE $(ENGINE_BUILD)/$(3).odb
+	@$$(FLOW_STAMP) $$@ --files $(ENGINE_BUILD)/$(3).stamp flow/spmv_engine/$(1).tcl $(4)
+$(ENGINE_BUILD)/$(2).odb: $(ENGINE_BUILD)/$(2).stamp
+	$$(call engine_stage,$(1),$(ENGINE_BUILD)/$(3).odb,$$@)
+endef
+
+$(eval $(call engine_step,pins,2_2_pins,2_1_floorplan))
+$(eval $(call engine_step,tapcell,2_3_tapcell,2_2_pins,flow/common/tapcell.tcl))
+$(eval $(call engine_step,pdn,2_4_pdn,2_3_tapcell))
+$(eval $(call engine_step,scan_replace,3_1_scan_replace,2_4_pdn))
+$(eval $(call engine_step,global_place,3_2_global_place,3_1_scan_replace,$(ENGINE_FLOW_SDC)))
+$(eval $(call engine_step,scan_stitch,3_3_scan_stitch,3_2_global_place))
+$(eval $(call engine_step,resize,3_4_resize,3_3_scan_stitch,$(ENGINE_FLOW_SDC)))
+$(eval $(call engine_step,detail_place,3_5_detail_place,3_4_resize))
+
+engine-floorplan: $(ENGINE_BUILD)/2_4_pdn.odb
+engine-place: $(ENGINE_BUILD)/3_5_detail_place.odb $(ENGINE_REPORTS)/timing_func.txt $(ENGINE_REPORTS)/timing_shift.txt
+
+# Placed timing at SS in each mode
+$(ENGINE_REPORTS)/timing_%.txt: $(ENGINE_BUILD)/3_5_detail_place.odb flow/spmv_engine/timing.tcl constraints/spmv_engine.%.sdc
+	$(call engine_stage,timing,$(ENGINE_BUILD)/3_5_detail_place.odb,,$*)

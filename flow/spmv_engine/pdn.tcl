@@ -1,0 +1,101 @@
+# spmv_engine power grid
+source $::env(PROJECT_DIR)/flow/spmv_engine/views.tcl
+set block [ord::get_db_block]
+
+# Connect every supply pin
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+set_voltage_domain -name CORE -power VDD -ground VSS
+global_connect
+
+# Build the core grid: rails, M5 where there is no slice, M6 and M7 across the strip
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.96 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
+
+# Feed the grid from bump straps on M8 and M9, each rail at a 50 um pitch, centred on the core
+set bump_pitch 50.0
+set strap 1.6
+set pad 16.0
+set core [$block getCoreArea]
+set core_width [ord::dbu_to_microns [$core dx]]
+set core_height [ord::dbu_to_microns [$core dy]]
+proc centred_offset { length pitch strap pad } {
+  set straps [expr { int(($length - $pad) / ($pitch / 2)) + 1 }]
+  return [expr { ($length - ($straps - 1) * $pitch / 2) / 2 - $strap / 2 }]
+}
+add_pdn_stripe -grid core -layer M8 -width $strap -spacing [expr { $bump_pitch / 2 - $strap }] \
+  -pitch $bump_pitch -offset [centred_offset $core_height $bump_pitch $strap $pad]
+add_pdn_stripe -grid core -layer M9 -width $strap -spacing [expr { $bump_pitch / 2 - $strap }] \
+  -pitch $bump_pitch -offset [centred_offset $core_width $bump_pitch $strap $pad]
+
+# Join the layers
+# V6 and V8 arrays get wider cut pitches, because pdngen's default arrays break the via spacing rules.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Join the slices' M5 straps to the M6 straps above them
+define_pdn_grid -macro -name slice -cells spmv_slice -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_connect -grid slice -layers {M5 M6}
+
+# Join the y RAMs' M4 pins to the M5 straps over them
+define_pdn_grid -macro -name y_ram -cells fakeram7_256x32 -voltage_domains CORE -halo {1.08 0.54 1.08 0.54}
+add_pdn_connect -grid y_ram -layers {M4 M5}
+
+pdngen
+puts "pdn: grid built"
+
+# Check that every macro and rail reaches the grid; the bumps are not pins of this block
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning -dont_require_terminals \
+    -error_file $::env(ENGINE_REPORTS)/pdn_$net.rpt
+}
+puts "pdn: VDD and VSS connected"
+
+# Write the bump positions where the M8 and M9 straps of one rail cross
+proc strap_centres { net_name layer_name } {
+  set centres {}
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if { [$wire isVia] || [[$wire getTechLayer] getName] != $layer_name } {
+        continue
+      }
+      if { [[$wire getTechLayer] getDirection] == "VERTICAL" } {
+        lappend centres [format %.3f [ord::dbu_to_microns [expr { ([$wire xMin] + [$wire xMax]) / 2 }]]]
+      } else {
+        lappend centres [format %.3f [ord::dbu_to_microns [expr { ([$wire yMin] + [$wire yMax]) / 2 }]]]
+      }
+    }
+  }
+  return [lsort -real -unique $centres]
+}
+set die_top [ord::dbu_to_microns [[$block getDieArea] yMax]]
+set sources [open $::env(ENGINE_REPORTS)/ir_sources.toml w]
+puts $sources "# Bump feed points of the spmv_engine grid, written by flow/spmv_engine/pdn.tcl"
+puts $sources "# Each bump is fed at five points along its M9 strap under a 16 um pad."
+puts $sources "\[power\]"
+foreach net {VDD VSS} {
+  set points {}
+  set bumps 0
+  foreach x [strap_centres $net M9] {
+    foreach y [strap_centres $net M8] {
+      incr bumps
+      foreach offset {-6 -3 0 3 6} {
+        set point_y [expr { min(max($y + $offset, 1.0), $die_top - 1.0) }]
+        lappend points [format {["M9", %.3f, %.3f]} $x $point_y]
+      }
+    }
+  }
+  puts $sources "sources.$net = \[[join $points {, }]\]"
+  puts "pdn: $bumps $net bumps on M9"
+}
+close $sources
+
+write_db $::env(ENGINE_OUT)

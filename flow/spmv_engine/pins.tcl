@@ -1,0 +1,65 @@
+# spmv_engine pin placement
+source $::env(PROJECT_DIR)/flow/spmv_engine/views.tcl
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+
+# Collect the ports of one group by name patterns
+proc ports_matching { patterns } {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $patterns {
+      if { [string match $pattern [$bterm getName]] } {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  return $names
+}
+
+# Find the slices from west to east
+set slices {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "spmv_slice" } {
+    lappend slices [list [ord::dbu_to_microns [lindex [$inst getLocation] 0]] $inst]
+  }
+}
+set slices [lmap entry [lsort -real -index 0 $slices] { lindex $entry 1 }]
+
+# Put each slice's nonzero lanes above it
+set nz_bits [llength [ports_matching {nz_tdata*}]]
+set bits_per_slice [expr { $nz_bits / [llength $slices] }]
+set first 0
+foreach slice $slices {
+  set box [$slice getBBox]
+  set names {}
+  for {set bit $first} {$bit < $first + $bits_per_slice} {incr bit} {
+    lappend names "nz_tdata\[$bit\]"
+  }
+  set left [expr { [ord::dbu_to_microns [$box xMin]] + 2 }]
+  set right [expr { [ord::dbu_to_microns [$box xMax]] - 2 }]
+  set_io_pin_constraint -pin_names $names -region top:$left-$right
+  puts "pins: nz_tdata\[$first\] and up above [$slice getName]"
+  incr first $bits_per_slice
+}
+
+# Put the clock, reset and the other inbound stream pins at the north centre
+set centre [expr { ([ord::dbu_to_microns [$die xMin]] + [ord::dbu_to_microns [$die xMax]]) / 2 }]
+set_io_pin_constraint -pin_names {clk rst_n} -region top:[expr { $centre - 1 }]-[expr { $centre + 1 }]
+set stream_pins [ports_matching {nz_tvalid nz_tready nz_tlast rl_t* x_t*}]
+set_io_pin_constraint -pin_names $stream_pins \
+  -region top:[expr { $centre - 60 }]-[expr { $centre + 60 }]
+
+# Put y on the south edge under the west column
+set west_end [ord::dbu_to_microns [[[lindex $slices 0] getBBox] xMin]]
+set_io_pin_constraint -pin_names [ports_matching {y_t*}] \
+  -region bottom:[expr { [ord::dbu_to_microns [$core xMin]] + 1 }]-[expr { $west_end - 2 }]
+
+# Put APB, interrupt, scan and test pins on the west edge
+set_io_pin_constraint -pin_names [ports_matching {pclk presetn p* irq scan_* test_mode}] -region left:*
+
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks -corner_avoidance 2
+puts "pins: [llength [$block getBTerms]] pins placed"
+
+write_db $::env(ENGINE_OUT)

@@ -1,0 +1,157 @@
+# spmv_engine scan chain stitching
+source $::env(PROJECT_DIR)/flow/spmv_engine/views.tcl
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# Return the port that clocks a pin, through clock gates and buffers
+proc clock_root { iterm } {
+  set net [$iterm getNet]
+  while { $net != "NULL" } {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [lindex [lmap pin [$net getITerms] { expr { [$pin isOutputSignal] ? $pin : [continue] } }] 0]
+    if { $driver == "" } {
+      break
+    }
+    set clock_pin [[$driver getInst] findITerm CLK]
+    if { $clock_pin == "NULL" } {
+      set clock_pin [[$driver getInst] findITerm A]
+    }
+    if { $clock_pin == "NULL" } {
+      break
+    }
+    set net [$clock_pin getNet]
+  }
+  return ""
+}
+
+# Return the ports of a bus, lowest bit first
+proc port_bits { name } {
+  set bits {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if { [regexp "^$name\\\[(\\d+)\\\]$" [$bterm getName] -> index] } {
+      lappend bits [list $index $bterm]
+    }
+  }
+  return [lmap bit [lsort -integer -index 0 $bits] { lindex $bit 1 }]
+}
+
+# Drive a scan_out port from a net instead of its tie cell
+proc drive_port { port net } {
+  $port disconnect
+  $port connect $net
+}
+
+# Return whether a flop is the first stage of a synchronizer, fed by another domain's flop
+proc first_sync_stage { inst } {
+  set net [[$inst findITerm D] getNet]
+  if { $net == "NULL" } {
+    return 0
+  }
+  foreach pin [$net getITerms] {
+    set driver [$pin getInst]
+    if { [$pin isOutputSignal] && [[$driver getMaster] isSequential] && ![[$driver getMaster] isBlock]
+         && [clock_root [$driver findITerm CLK]] != [clock_root [$inst findITerm CLK]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Close the slices' chains: scan_in[i] enters a slice, whose matching scan_out leaves on scan_out[i]
+set scan_in [port_bits scan_in]
+set scan_out [port_bits scan_out]
+set free_chains {}
+set slice_chains 0
+foreach in_port $scan_in out_port $scan_out {
+  set slice_pin ""
+  foreach pin [[$in_port getNet] getITerms] {
+    if { [[[$pin getInst] getMaster] isBlock] } {
+      set slice_pin $pin
+    }
+  }
+  if { $slice_pin == "" } {
+    lappend free_chains [list $in_port $out_port]
+    continue
+  }
+  set slice [$slice_pin getInst]
+  set out_pin [$slice findITerm [string map {scan_in scan_out} [[$slice_pin getMTerm] getName]]]
+  if { [$out_pin getNet] == "NULL" } {
+    $out_pin connect [odb::dbNet_create $block "[$slice getName]_[[$out_pin getMTerm] getName]"]
+  }
+  drive_port $out_port [$out_pin getNet]
+  incr slice_chains
+}
+puts "scan_stitch: $slice_chains slice chains closed, [llength $free_chains] chains free for the top"
+
+# Collect the top's scan flops by clock domain
+set domains {}
+foreach inst [$block getInsts] {
+  if { [string match SDF* [[$inst getMaster] getName]] } {
+    dict lappend domains [clock_root [$inst findITerm CLK]] $inst
+  }
+}
+if { [dict exists $domains ""] } {
+  error "scan_stitch: [llength [dict get $domains {}]] scan flops have no clock port"
+}
+if { [lsort [dict keys $domains]] != {clk pclk} } {
+  error "scan_stitch: unexpected clock domains [dict keys $domains]"
+}
+
+# Give the pclk flops the last free chain and share the others among the clk flops
+set plan [list pclk [lrange $free_chains end end] clk [lrange $free_chains 0 end-1]]
+foreach { clock chains } $plan {
+  set flops [dict get $domains $clock]
+  set count [llength $chains]
+  set length [expr { int(ceil(double([llength $flops]) / $count)) }]
+  if { $length > $::env(SCAN_MAX_LENGTH) } {
+    error "scan_stitch: $clock needs chains of $length flops"
+  }
+
+  # Order the flops along the strip in columns of 10 um, up and down in turn
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set column [expr { int($x / (10.0 * $micron)) }]
+    lappend keyed [list $column [expr { $column % 2 ? -$y : $y }] $inst]
+  }
+  set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
+
+  # Cut the order into balanced chains and wire each from port to port
+  for { set i 0 } { $i < $count } { incr i } {
+    set first [expr { int(round(double($i) * [llength $ordered] / $count)) }]
+    set last [expr { int(round(double($i + 1) * [llength $ordered] / $count)) - 1 }]
+    set chain [lrange $ordered $first $last]
+    while { [first_sync_stage [lindex $chain end]] } {
+      set chain [linsert [lrange $chain 0 end-1] 0 [lindex $chain end]]
+    }
+    lassign [lindex $chains $i] in_port out_port
+    set previous [$in_port getNet]
+    foreach inst $chain {
+      [$inst findITerm SI] connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      if { $previous == "NULL" } {
+        set previous [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+        [$inst findITerm QN] connect $previous
+      }
+    }
+    drive_port $out_port $previous
+    puts "scan_stitch: [$in_port getName] to [$out_port getName], $clock, [llength $chain] flops"
+  }
+}
+
+# Remove tie cells left driving nothing
+foreach inst [$block getInsts] {
+  if { [string match TIE* [[$inst getMaster] getName]] } {
+    set net [[lindex [lmap pin [$inst getITerms] { expr { [$pin isOutputSignal] ? $pin : [continue] } }] 0] getNet]
+    if { $net == "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] <= 1 } {
+      odb::dbInst_destroy $inst
+      if { $net != "NULL" } {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+}
+
+write_db $::env(ENGINE_OUT)
