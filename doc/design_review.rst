@@ -1,0 +1,168 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and were
+given only the requirements and the plan. Each finding below comes with a failing case that
+was worked through the plan's rules. A second reading of the plan added the cases R2-1 to
+R2-6. The specification carries every fix. A finding is closed when the bench run or flow
+run in its last column exists and passes. The bench runs are named by their ``+test``
+plusarg, and their results are in the README.
+
+.. list-table:: Serious findings
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Row lengths sent in row order, two a slice a beat, with rows r mod 4 = 0 of 64
+       nonzeros and the rest of 4. Slice 0's length queue fills, the row-length stream stops,
+       the other slices starve and the nonzero stream stops.
+     - hang
+     - Two fields a slice in each row-length beat, filled in the order of the nonzero beats in
+       which the rows start, with codes for an unused field and for a block with no row for
+       the slice.
+     - ``backpressure`` (case ``dr1``, no permutation), ``workload``
+   * - DR-2
+     - Empty rows and rows closed in the tree overtake rows still in the accumulator, and a
+       later block's results land on a bank address that an earlier block still holds.
+     - wrong y or hang
+     - Every result is delayed to one latency. At most two blocks are open, a slice spends a
+       bank credit to enter a block and gets it back when the bank is drained.
+     - ``review`` (case ``dr2``)
+   * - DR-3
+     - Blocks that pad every slot at their end lose throughput below the goal of 15.8
+       nonzeros a cycle.
+     - target miss
+     - A slot takes the next block's first row as soon as it is free. The y collector drains
+       each address as soon as its rows are written.
+     - ``workload`` (figure ``nz_per_cycle``), ``review`` (case ``rows4``)
+   * - DR-4
+     - Unbalanced rows give two slices four times the work.
+     - target miss
+     - The host permutes the rows to balance the slices, and y returns in that order.
+     - ``workload``
+   * - DR-5
+     - A core reset closes the engine-level gate before the slices' registered reset acts,
+       so state survives and the next pass hangs.
+     - hang
+     - Every clock gate of a domain is open while its reset is asserted, and the core reset
+       is stretched over every reset pipeline.
+     - ``reset_core``
+   * - DR-6
+     - A short core reset during an APB access is not seen by the APB side, which repeats
+       the access or never gets ``pready``.
+     - hang or wrong
+     - A reset notice that stays until acknowledged, ``pslverr`` on a pending access, and no
+       new request until the request line has been seen low.
+     - ``reset_core``
+   * - DR-7
+     - The kit's RAM models OR each write into the old word.
+     - every run fails
+     - Every simulation uses the project's own model of each macro.
+     - ``reload`` (two tiles), ``workload`` (three blocks reuse a bank)
+   * - DR-8
+     - Offered a tile and nonzeros at once, the engine multiplies by the old tile.
+     - wrong y
+     - ``nz_tready`` is low after reset and from a pass's last beat until the next tile is
+       written.
+     - ``reload``
+   * - DR-9
+     - A block that ends inside a row-length beat leaves phantom rows.
+     - wrong y or hang
+     - The unused-field code.
+     - ``short``
+   * - DR-10
+     - A block with no nonzero in the tile has no beat to end it, and an empty pass has no
+       beat for ``nz_tlast``.
+     - hang
+     - Block ends travel in the row-length fields, and an empty pass sends one padding beat.
+     - ``short`` (case ``banded``)
+   * - DR-11
+     - At 40% duty with spread bubbles, the unit gates never close and power is 64 to 76%
+       of full load.
+     - target miss
+     - Every pipeline stage loads only with a valid beat, so synthesis gates each stage.
+     - ``duty40`` and the power ratio script
+   * - DR-12
+     - The floorplan's widths do not add up.
+     - redesign later
+     - Sizes recomputed from the first synthesis.
+     - first floorplan of each level, CI floorplan check
+   * - DR-13
+     - Slice 3's result and status wires run about 600 um in one cycle.
+     - timing miss
+     - Every slice port is registered, and every slice to west-column path has a pipeline
+       register in the north band.
+     - placed timing of the engine
+   * - R2-1
+     - A long first row forces padding in mid-pass that a slice cannot tell from a row, so
+       a free slot takes a row of block 2 and the engine hangs.
+     - hang
+     - Padding lanes carry a marker (bit 47 of the lane) and never take a row.
+     - ``backpressure`` (case ``long``)
+   * - R2-2
+     - The x loader trusts the slices' late ``idle`` and overwrites the tile that the last
+       beat still reads.
+     - wrong y
+     - Each slice sends ``pass_done`` once the last beat's x reads are done, and the next
+       tile starts after all four.
+     - ``reload``, ``short`` (one-beat pass)
+   * - R2-3
+     - Slices cannot see where a pass's row lengths end, so the next pass's rows claim this
+       pass's padding.
+     - wrong y or hang
+     - An end-of-pass entry in every slice's length queue, and the padding marker.
+     - ``reload``, ``short``
+   * - R2-4
+     - A beat that ends block b and starts block b+2 in one slice holds itself forever.
+     - hang
+     - The stream writer starts block b+2 only in a later beat. A slice that waits for a
+       bank its own open row holds raises ``ORDER``.
+     - ``review`` (case ``dr2``)
+   * - R2-5
+     - With rows of four nonzeros each y RAM is written every cycle and cannot drain, so
+       throughput falls to 15.5.
+     - target miss
+     - Even and odd rows of each slice in two RAMs, a write ahead of a drain read.
+     - ``review`` (case ``rows4``, figure ``nz_per_cycle_rows4``)
+   * - R2-6
+     - A ``bank_free`` level cannot tell a slice which block the bank is free for.
+     - hang or wrong y
+     - One-cycle ``bank_free`` pulses and one credit a bank in each slice.
+     - ``short``, ``backpressure``
+
+.. list-table:: Lesser findings
+   :header-rows: 1
+   :widths: 6 40 34 20
+
+   * - #
+     - Case
+     - Fix
+     - Covered by
+   * - DR-14
+     - Clearing the enable mid-pass freezes ``y_tvalid`` and ``nz_tready`` high.
+     - Readies fall at a beat boundary, work drains, then the gate closes.
+     - ``disable``
+   * - DR-15
+     - Back-pressure on the stage that captures RAM read data loses the data.
+     - The capture register never stalls, and the result queue stops the ingress early.
+     - ``backpressure``
+   * - DR-16
+     - The accumulator loop cannot stop, so a result queue that stalls only when full
+       overflows.
+     - The row-length unit presents a beat only when the result queue has room for every
+       row end in flight.
+     - ``backpressure``
+   * - DR-17
+     - With three lanes, the lane-to-slice rule has no meaning.
+     - Lanes ``LANES``s to ``LANES``s + ``LANES`` - 1 go to slice s.
+     - none needed
+   * - DR-18
+     - The paper pads each row to whole beats, while the plan packs several rows into one.
+     - The paper is cited for the interleaving only, and the packing is defined in the
+       specification.
+     - none needed

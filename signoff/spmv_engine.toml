@@ -1,0 +1,42 @@
+include = "signoff/spmv_engine.limits.toml"
+design = "designs/spmv_engine.json"
+patience = 4
+
+[files]
+synth = "build/spmv_engine/results/asap7/spmv_engine/base/1_2_yosys.v"
+odb = "build/spmv_engine/results/asap7/spmv_engine/base/6_final.odb"
+gds = "build/spmv_engine/results/asap7/spmv_engine/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/spmv_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/spmv_engine.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "spmv_slice"
+lef = "build/spmv_slice/views/spmv_slice.lef"
+gds = "build/spmv_slice/results/asap7/spmv_slice/base/6_final.gds"
+lib = { slow = "build/spmv_slice/views/spmv_slice_slow.lib", typical = "build/spmv_slice/views/spmv_slice_typical.lib", fast = "build/spmv_slice/views/spmv_slice_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis; the RTL ties the scan outputs low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "outside reset pins, asserted asynchronously and released through reset synchronizers"

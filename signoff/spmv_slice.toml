@@ -1,0 +1,41 @@
+include = "signoff/spmv_slice.limits.toml"
+design = "designs/spmv_slice.json"
+patience = 3
+
+[files]
+synth = "build/spmv_slice/results/asap7/spmv_slice/base/1_2_yosys.v"
+odb = "build/spmv_slice/results/asap7/spmv_slice/base/6_final.odb"
+gds = "build/spmv_slice/results/asap7/spmv_slice/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/spmv_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/spmv_slice.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+# slice ports get 40% of the period outside, from the engine's budget split
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis; the RTL ties the scan outputs low"
