@@ -1,0 +1,13 @@
+// Slice datapath latencies
+package slice_datapath_pkg;
+
+  // Cycles from a beat to its products, its tree sums and its results
+  localparam int LANE_LATENCY = 6;
+  localparam int TREE_LATENCY = 4;
+  localparam int ACCUMULATOR_LATENCY = 3;
+  localparam int DATAPATH_LATENCY = LANE_LATENCY + TREE_LATENCY + ACCUMULATOR_LATENCY;
+
+  // Cycles from a beat until its x reads have been captured
+  localparam int XREAD_LATENCY = 3;
+
+endpackage
