@@ -40,7 +40,6 @@ module engine_control #(
   localparam logic [3:0] PASS_COUNT = 4'h5;
   localparam logic [3:0] NZ_COUNT = 4'h6;
   localparam logic [3:0] Y_COUNT = 4'h7;
-  localparam logic [3:0] PARAMS = 4'h8;
 
   logic        pass_end_q;
   logic [2:0]  raise_q;
@@ -130,7 +129,7 @@ module engine_control #(
     end
   end
 
-  // Read back
+  // Read back; the bridge passes no index above PARAMS
   always_comb begin
     case (reg_index)
       CTRL:       reg_read_data = {31'd0, enable_q};
@@ -141,8 +140,7 @@ module engine_control #(
       PASS_COUNT: reg_read_data = pass_count_q;
       NZ_COUNT:   reg_read_data = nz_count_q;
       Y_COUNT:    reg_read_data = y_count_q;
-      PARAMS:     reg_read_data = {24'd0, 4'(SLICES), 4'(LANES)};
-      default:    reg_read_data = '0;
+      default:    reg_read_data = {24'd0, 4'(SLICES), 4'(LANES)};
     endcase
   end
 

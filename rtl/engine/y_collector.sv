@@ -34,12 +34,12 @@ module y_collector #(
 
   logic                          drain_bank_q;
   logic                          info_valid_q;
-  logic [8:0]                    info_rows_q [SLICES];
+  logic [SLICES-1:0][8:0]        info_rows_q;
   logic [8:0]                    info_beats_q;
   logic [8:0]                    beat_q;
   logic [SLICES-1:0]             known;
   logic                          all_known;
-  logic [8:0]                    head_rows [SLICES];
+  logic [SLICES-1:0][8:0]        head_rows;
   logic [8:0]                    most_rows;
   logic [SLICES-1:0]             buffered;
   logic                          assemble;
@@ -47,14 +47,14 @@ module y_collector #(
   logic                          complete;
   logic                          complete_empty;
   logic [SLICES-1:0]             advance;
-  logic [31:0]                   buffer_head [SLICES];
+  logic [SLICES-1:0][31:0]       buffer_head;
   logic                          tvalid_q;
   logic                          tlast_q;
   logic [127:0]                  tdata_q;
   logic [1:0]                    bank_free_q;
   logic                          sent_q;
   logic [SLICES-1:0]             block_in_valid_q;
-  logic [8:0]                    block_in_rows_q [SLICES];
+  logic [SLICES-1:0][8:0]        block_in_rows_q;
   logic [SLICES-1:0]             pending_q;
   logic [SLICES-1:0]             pending_zero_q;
   logic [SLICES-1:0]             pending_odd_q;

@@ -12,33 +12,32 @@ module y_row_tracker (
   // Rows below high_q are written except the holes, kept in ascending order.
   // Rows start in row order and a slice holds at most four rows open, one a slot, so
   // at most three rows below the highest written row can still be missing.
-  logic [8:0] high_q;
-  logic [7:0] hole_q [3];
-  logic [1:0] holes_q;
-  logic       extend;
-  logic [8:0] gap;
-  logic [2:0] match;
-  logic [7:0] hole_next [3];
-  logic [1:0] holes_next;
-  logic [2:0] appended;
+  logic [8:0]      high_q;
+  logic [2:0][7:0] hole_q;
+  logic [1:0]      holes_q;
+  logic            extend;
+  logic [1:0]      gap;
+  logic [2:0]      match;
+  logic [2:0][7:0] hole_next;
+  logic [2:0][7:0] above;
 
   assign extend = {1'b0, write_row} >= high_q;
-  assign gap = {1'b0, write_row} - high_q;
+  assign gap = write_row[1:0] - high_q[1:0];
 
   // Find the hole that a late row fills
   for (genvar i = 0; i < 3; i++) begin : g_match
     assign match[i] = 2'(i) < holes_q && hole_q[i] == write_row;
   end
 
-  // Append the skipped rows, or close the filled hole
-  always_comb begin
-    appended = 3'(holes_q) + (gap > 9'd3 ? 3'd3 : gap[2:0]);
-    holes_next = extend ? (appended > 3'd3 ? 2'd3 : appended[1:0]) : holes_q - 2'(match != '0);
-    for (int i = 0; i < 3; i++) begin
+  // Append the skipped rows, or close the filled hole and move the later ones down
+  assign above = {8'd0, hole_q[2:1]};
+
+  for (genvar i = 0; i < 3; i++) begin : g_hole
+    always_comb begin
       if (extend) begin
         hole_next[i] = 2'(i) < holes_q ? hole_q[i] : high_q[7:0] + 8'(i) - 8'(holes_q);
-      end else if (i < 2 && (match[i] || (i == 1 && match[0]))) begin
-        hole_next[i] = hole_q[i+1];
+      end else if (match[i:0] != '0) begin
+        hole_next[i] = above[i];
       end else begin
         hole_next[i] = hole_q[i];
       end
@@ -49,9 +48,11 @@ module y_row_tracker (
     if (reset || clear) begin
       high_q <= '0;
       holes_q <= '0;
-    end else if (write) begin
-      high_q <= extend ? {1'b0, write_row} + 9'd1 : high_q;
-      holes_q <= holes_next;
+    end else if (write && extend) begin
+      high_q <= {1'b0, write_row} + 9'd1;
+      holes_q <= holes_q + gap;
+    end else if (write && match != '0) begin
+      holes_q <= holes_q - 2'd1;
     end
   end
 
