@@ -1,5 +1,7 @@
 // SpMV slice
-module spmv_slice #(
+module spmv_slice
+  import slice_datapath_pkg::*;
+#(
   parameter int LANES = 4,
   parameter int SCAN_CHAINS = 8
 ) (
@@ -43,8 +45,6 @@ module spmv_slice #(
   localparam int LENGTH_DEPTH = QUEUE_SLACK + READY_LATENCY + 4;
 
   // The result queue holds every result in flight, so it covers the datapath latency
-  localparam int DATAPATH_LATENCY = 15;
-  localparam int XREAD_LATENCY = 2;
   localparam int RESULT_DEPTH = DATAPATH_LATENCY + 6;
   localparam int ROOM_WIDTH = $clog2(RESULT_DEPTH + 1);
   localparam int INDEX_WIDTH = $clog2(LANES + 1);
