@@ -26,10 +26,9 @@ module apb_bridge (
 );
 
   typedef enum logic [1:0] {
-    IDLE     = 2'd0,
-    START    = 2'd1,
-    WAIT     = 2'd2,
-    RESPOND  = 2'd3
+    IDLE    = 2'd0,
+    WAIT    = 2'd1,
+    RESPOND = 2'd2
   } state_t;
 
   localparam logic [9:0] BRIDGE_INDEX = 10'h200;
@@ -115,7 +114,7 @@ module apb_bridge (
     end
   end
 
-  // Serve one access at a time
+  // Serve one access at a time; raise the request once the last acknowledge has fallen
   always_ff @(posedge pclk) begin
     if (apb_reset) begin
       state_q <= IDLE;
@@ -138,19 +137,8 @@ module apb_bridge (
               pslverr_q <= 1'b1;
               prdata_q <= '0;
             end else begin
-              state_q <= START;
+              state_q <= WAIT;
             end
-          end
-        end
-        START: begin
-          if (abort) begin
-            state_q <= RESPOND;
-            pready_q <= 1'b1;
-            pslverr_q <= 1'b1;
-            prdata_q <= '0;
-          end else if (!ack_sync) begin
-            state_q <= WAIT;
-            request_q <= 1'b1;
           end
         end
         WAIT: begin
@@ -160,7 +148,9 @@ module apb_bridge (
             pready_q <= 1'b1;
             pslverr_q <= 1'b1;
             prdata_q <= '0;
-          end else if (ack_sync) begin
+          end else if (!request_q && !ack_sync) begin
+            request_q <= 1'b1;
+          end else if (request_q && ack_sync) begin
             state_q <= RESPOND;
             request_q <= 1'b0;
             pready_q <= 1'b1;

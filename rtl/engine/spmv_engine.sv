@@ -55,28 +55,33 @@ module spmv_engine #(
   localparam int SLICE_CHAINS = 8;
   localparam int SLICE_WIDTH = 48 * LANES;
 
-  // Ready slack that the slice's nz_ready must cover: after nz_ready falls, beats taken
-  // at the pins in the same edge and in the next two still reach the slice (north band
-  // ready register, then the nz_tready pin register).
+  // Beats that may still reach a slice after its nz_ready falls: the one taken at the pins
+  // in that edge and two more, through the north band ready register and the nz_tready
+  // pin register.
   localparam int NZ_READY_SLACK = 3;
 
-  // Result path from a slice's res_* pins to the y RAM write: north band register, then
+  // Row-length entries that may still reach a slice after its rl_ready falls: the one
+  // loaded into the port register in that edge.
+  localparam int RL_READY_SLACK = 1;
+
+  // Result path from a slice's res_* pins to the y RAM write: a north band register, then
   // the west column register that drives the write.
   localparam int RESULT_STAGES = 2;
 
-  // Cycles from the y collector's bank_free register to the slice's bank_free pins.
-  localparam int BANK_FREE_STAGES = 2;
+  // Stages from the y collector's bank_free register to the slice's bank_free pins.
+  localparam int BANK_FREE_STAGES = 1;
 
-  // Cycles from an x beat at the pins to the slice's x_* pins: pin register, then the
+  // Stages from an x beat at the pins to the slice's x_* pins: the pin register, then the
   // broadcast register above each slice.
   localparam int X_STAGES = 2;
 
-  // Reset pipeline after the synchronizer: the 16-cycle stretch, then the slice's rst_n
-  // register in the north band, which leaves 15 cycles for the slice's own stages.
+  // Core reset held after the synchronizer releases it; the slice's rst_n register in the
+  // north band takes one of these cycles.
   localparam int RESET_STRETCH = 16;
 
-  // Cycles that the engine-level gate stays open after the last activity seen; covers
-  // the two-cycle activity path and a slice idle output that lags its input by up to four.
+  // Cycles that the engine-level gate stays open after the last activity that it sees. It
+  // covers the two-cycle activity path and a slice idle output that lags its inputs by up
+  // to four cycles.
   localparam int GATE_HOLD = 8;
 
   logic                        core_reset_n;
