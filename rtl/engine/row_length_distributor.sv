@@ -1,7 +1,8 @@
 // Row-length distributor
 module row_length_distributor #(
   parameter int SLICES = 4,
-  parameter int DEPTH = 4
+  parameter int DEPTH = 4,
+  parameter int BLOCKS = 4
 ) (
   input  logic                  clk,
   input  logic                  free_clk,
@@ -82,7 +83,8 @@ module row_length_distributor #(
     assign room[s] = 32'(queued[s]) + 32'(valid_q) + 32'(tready_q) + 1 <= DEPTH;
 
     row_length_queue #(
-      .DEPTH (DEPTH)
+      .DEPTH  (DEPTH),
+      .BLOCKS (BLOCKS)
     ) u_queue (
       .clk         (clk),
       .reset       (reset),

@@ -79,6 +79,10 @@ module spmv_engine #(
   // north band takes one of these cycles.
   localparam int RESET_STRETCH = 16;
 
+  // Block row counts that the y collector holds; the row-length distributor holds a block's
+  // end until a count has room.
+  localparam int COUNTED_BLOCKS = 4;
+
   // Cycles that the engine-level gate stays open after the last activity that it sees. It
   // covers the two-cycle activity path and a slice idle output that lags its inputs by up
   // to four cycles.
@@ -214,7 +218,8 @@ module spmv_engine #(
   );
 
   row_length_distributor #(
-    .SLICES (SLICES)
+    .SLICES (SLICES),
+    .BLOCKS (COUNTED_BLOCKS)
   ) u_row_length (
     .clk          (engine_clk),
     .free_clk     (clk),
@@ -296,7 +301,8 @@ module spmv_engine #(
 
   // y collector
   y_collector #(
-    .SLICES (SLICES)
+    .SLICES (SLICES),
+    .BLOCKS (COUNTED_BLOCKS)
   ) u_y_collector (
     .clk          (engine_clk),
     .reset        (core_reset),
