@@ -1,0 +1,71 @@
+# Picture of a placed level
+# Run as: openroad -python -no_splash -exit layout_image.py DATABASE PNG
+import struct
+import sys
+import zlib
+
+import odb
+
+WIDTH = 900
+COLOURS = {"macro": (150, 150, 160), "logic": (70, 110, 200), "flop": (220, 140, 30),
+           "gate": (200, 30, 30), "tap": (200, 200, 200), "strap": (230, 200, 90), "pin": (0, 150, 0)}
+
+database = odb.read_db(odb.dbDatabase.create(), sys.argv[1])
+if database is None:
+    sys.exit(f"layout_image: cannot read {sys.argv[1]}")
+block = database.getChip().getBlock()
+die = block.getDieArea()
+scale = WIDTH / die.dx()
+height = int(die.dy() * scale) + 1
+pixels = [bytearray([255, 255, 255] * WIDTH) for _ in range(height)]
+
+
+def fill(box, colour, frame=False):
+    x0 = max(0, int((box.xMin() - die.xMin()) * scale))
+    x1 = min(WIDTH - 1, max(x0, int((box.xMax() - die.xMin()) * scale)))
+    y0 = max(0, int((die.yMax() - box.yMax()) * scale))
+    y1 = min(height - 1, max(y0, int((die.yMax() - box.yMin()) * scale)))
+    for y in range(y0, y1 + 1):
+        row = pixels[y]
+        for x in range(x0, x1 + 1):
+            if not frame or y in (y0, y1) or x in (x0, x1):
+                row[3 * x:3 * x + 3] = bytes(colour)
+
+
+# Draw macros, cells by kind, M5 straps and pins
+for inst in block.getInsts():
+    master = inst.getMaster()
+    if not inst.isPlaced():
+        continue
+    name = master.getName()
+    if master.isBlock():
+        kind = "macro"
+    elif name.startswith(("TAPCELL", "FILLER", "DECAP")):
+        kind = "tap"
+    elif name.startswith("ICG"):
+        kind = "gate"
+    elif master.isSequential():
+        kind = "flop"
+    else:
+        kind = "logic"
+    fill(inst.getBBox(), COLOURS[kind], frame=kind == "macro")
+for net in block.getNets():
+    for swire in net.getSWires():
+        for shape in swire.getWires():
+            if not shape.isVia() and shape.getTechLayer().getName() == "M5":
+                fill(shape, COLOURS["strap"])
+for bterm in block.getBTerms():
+    if bterm.getSigType() not in ("POWER", "GROUND"):
+        for pin in bterm.getBPins():
+            fill(pin.getBBox(), COLOURS["pin"])
+
+# Write the PNG
+raw = b"".join(b"\x00" + bytes(row) for row in pixels)
+chunks = [(b"IHDR", struct.pack(">IIBBBBB", WIDTH, height, 8, 2, 0, 0, 0)),
+          (b"IDAT", zlib.compress(raw, 9)), (b"IEND", b"")]
+with open(sys.argv[2], "wb") as output:
+    output.write(b"\x89PNG\r\n\x1a\n")
+    for tag, data in chunks:
+        output.write(struct.pack(">I", len(data)) + tag + data
+                     + struct.pack(">I", zlib.crc32(tag + data) & 0xFFFFFFFF))
+print(f"layout_image: wrote {sys.argv[2]}, {WIDTH} x {height} pixels")
