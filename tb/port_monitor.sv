@@ -35,6 +35,7 @@ module port_monitor (
 
   int tiles_loaded = 0;
   int passes_sent = 0;
+  int tile_beats = 0;
   longint handshakes = 0;
 
   // Clear the pass counts after a core reset
@@ -83,6 +84,7 @@ module port_monitor (
       clear_seen <= clear_token;
       tiles_loaded <= 0;
       passes_sent <= 0;
+      tile_beats <= 0;
     end
     else if (rst_n) begin
       if (x_tvalid && x_tready) begin
@@ -90,8 +92,13 @@ module port_monitor (
           $display("BENCH FAIL: x beat taken at %t while pass %0d was running", $realtime, passes_sent);
           $finish;
         end
-        if (x_tlast)
+        if (x_tlast || tile_beats == 255) begin
           tiles_loaded <= tiles_loaded + 1;
+          tile_beats <= 0;
+        end
+        else begin
+          tile_beats <= tile_beats + 1;
+        end
       end
       if (nz_tvalid && nz_tready) begin
         if (tiles_loaded <= passes_sent) begin

@@ -346,7 +346,7 @@ module spmv_engine_tb;
     total_y += counts[3];
     if (check_counters)
       check_case_counters();
-    if (counts[7] != 0)
+    if (y_check.check_data)
       $display("[%t] case %s done: %0d y beats checked", $realtime, case_name, y_check.received);
     else
       $display("[%t] case %s done: %0d y beats counted, not checked", $realtime, case_name, y_check.received);
@@ -651,6 +651,78 @@ module spmv_engine_tb;
     finish_case(1'b1);
   endtask
 
+  // Break a loaded case on purpose
+  task automatic set_lane_column(input int beat, input int lane, input logic [14:0] column);
+    nz_source.beats[beat][48*lane + 32 +: 15] = column;
+  endtask
+
+  function automatic int first_nonzero_lane(input int beat);
+    for (int lane = 0; lane < NZ_LANES; lane++)
+      if (!nz_source.beats[beat][48*lane + 47])
+        return lane;
+    return -1;
+  endfunction
+
+  // Give the last row of some slice one nonzero more than the stream carries
+  task automatic lengthen_last_row();
+    for (int beat = counts[2] - 1; beat >= 0; beat--)
+      for (int field = 7; field >= 0; field--) begin
+        logic [15:0] code;
+        code = rl_source.beats[beat][16*field +: 16];
+        if (!code[15] && code[11:0] >= 12'd1 && code[11:0] < 12'h800) begin
+          rl_source.beats[beat][16*field +: 16] = code + 16'd1;
+          $display("[%t] row-length beat %0d field %0d: 0x%04h becomes 0x%04h", $realtime, beat, field, code, code + 16'd1);
+          return;
+        end
+      end
+    fail({case_name, ": no row to lengthen"});
+  endtask
+
+  // Turn a padding lane after a slice's last row in the pass's last beat into a nonzero
+  task automatic unpad_after_last_row();
+    int beat;
+    beat = counts[1] - 1;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      int last_used;
+      last_used = -1;
+      for (int lane = 0; lane < LANES; lane++)
+        if (!nz_source.beats[beat][48*(LANES*slice + lane) + 47])
+          last_used = lane;
+      if (last_used < LANES - 1) begin
+        int lane;
+        lane = LANES * slice + last_used + 1;
+        nz_source.beats[beat][48*lane +: 48] = {1'b0, 15'd0, 32'h3F80_0000};
+        $display("[%t] nonzero beat %0d lane %0d: padding becomes a nonzero", $realtime, beat, lane);
+        return;
+      end
+    end
+    fail({case_name, ": no padding after the last row in the last beat"});
+  endtask
+
+  // Clear an engine stopped by a broken stream
+  task automatic recover_with_core_reset();
+    rst_n = 1'b0;
+    #25.0;
+    x_source.stop();
+    nz_source.stop();
+    rl_source.stop();
+    monitor.clear_passes();
+    clear_totals();
+    #5.0;
+    rst_n = 1'b1;
+    take_core_reset_notice();
+  endtask
+
+  task automatic wait_for_error(input logic [31:0] flags, input string reason);
+    logic [31:0] value;
+    for (int i = 0; i < 200; i++) begin
+      read_register(ERROR, value);
+      if ((value & flags) == flags)
+        return;
+    end
+    fail($sformatf("ERROR reads 0x%08h after %s, expected flags 0x%08h", value, reason, flags));
+  endtask
+
   logic [11:0] unmapped [6] = '{12'h024, 12'h040, 12'h7FC, 12'h804, 12'h900, 12'hFFC};
 
   task automatic test_apb();
@@ -794,6 +866,45 @@ module spmv_engine_tb;
     total_y += y_check.received;
     expect_register(Y_COUNT, total_y[31:0], "Y_COUNT after the errors case");
 
+    // Tile error, with y still checked
+    begin_phase("apb: TILE error from a 256-beat tile without x_tlast");
+    load_case("rows4");
+    x_source.set_drop_last(1'b1);
+    start_case(BACK_TO_BACK, BACK_TO_BACK, BACK_TO_BACK);
+    finish_case(1'b0);
+    x_source.set_drop_last(1'b0);
+    expect_register(ERROR, 32'h4, "ERROR after a 256-beat tile without x_tlast");
+    expect_register(PASS_COUNT, total_passes[31:0], "PASS_COUNT after the TILE case");
+    expect_register(NZ_COUNT, total_lanes[31:0], "NZ_COUNT after the TILE case");
+    expect_register(Y_COUNT, total_y[31:0], "Y_COUNT after the TILE case");
+    expect_register(IRQ_STATUS, 32'h3, "IRQ_STATUS after the TILE case");
+    write_register(ERROR, 32'h4);
+    write_register(IRQ_STATUS, 32'h3);
+    expect_register(ERROR, 32'h0, "ERROR after clearing TILE");
+
+    // Column errors at the column limit and in the reserved bits
+    begin_phase("apb: COLUMN error from a column equal to the column limit");
+    load_case("short");
+    set_lane_column(0, first_nonzero_lane(0), 15'(8 * counts[0]));
+    y_check.skip_check();
+    start_case(BACK_TO_BACK, BACK_TO_BACK, BACK_TO_BACK);
+    finish_case(1'b0);
+    expect_register(ERROR, 32'h1, "ERROR after a column equal to the column limit");
+    expect_register(NZ_COUNT, total_lanes[31:0], "NZ_COUNT after the column error");
+    write_register(ERROR, 32'h1);
+
+    begin_phase("apb: COLUMN error from a reserved column bit");
+    load_case("short");
+    set_lane_column(counts[1] / 2, first_nonzero_lane(counts[1] / 2), 15'h4000);
+    y_check.skip_check();
+    start_case(BACK_TO_BACK, BACK_TO_BACK, BACK_TO_BACK);
+    finish_case(1'b0);
+    expect_register(ERROR, 32'h1, "ERROR after a column with bit 46 set");
+    expect_register(PASS_COUNT, total_passes[31:0], "PASS_COUNT after the column errors");
+    write_register(ERROR, 32'h1);
+    write_register(IRQ_STATUS, 32'h3);
+    expect_irq(1'b0, "IRQ_STATUS cleared after the column errors");
+
     // Order error, then a core reset to recover
     begin_phase("apb: ORDER error from the order case");
     load_case("order");
@@ -830,6 +941,37 @@ module spmv_engine_tb;
     expect_register(Y_COUNT, 32'h0, "Y_COUNT after a core reset");
     expect_irq(1'b0, "engine registers reset");
     enable_engine();
+    run_case("short", BACK_TO_BACK, BACK_TO_BACK, BACK_TO_BACK);
+
+    // Broken streams that must raise ORDER
+    begin_phase("apb: ORDER from a malformed row-length field");
+    load_case("dr2");
+    rl_source.beats[0][15:0] = 16'h8002;
+    y_check.skip_check();
+    start_case(BACK_TO_BACK, BACK_TO_BACK, BACK_TO_BACK);
+    wait_for_error(32'h2, "a malformed row-length field");
+    recover_with_core_reset();
+    enable_engine();
+
+    begin_phase("apb: ORDER from a nonzero lane after the end of the pass");
+    load_case("dr2");
+    unpad_after_last_row();
+    y_check.skip_check();
+    start_case(BACK_TO_BACK, BACK_TO_BACK, BACK_TO_BACK);
+    wait_for_error(32'h2, "a nonzero lane after the last row");
+    recover_with_core_reset();
+    enable_engine();
+
+    begin_phase("apb: ORDER from a row still open at the end of the pass");
+    load_case("dr2");
+    lengthen_last_row();
+    y_check.skip_check();
+    start_case(BACK_TO_BACK, BACK_TO_BACK, BACK_TO_BACK);
+    wait_for_error(32'h2, "a row longer than its nonzeros");
+    recover_with_core_reset();
+    enable_engine();
+
+    begin_phase("apb: clean case after the broken streams");
     run_case("short", BACK_TO_BACK, BACK_TO_BACK, BACK_TO_BACK);
   endtask
 

@@ -79,6 +79,13 @@ module stream_source #(
     stop_token++;
   endtask
 
+  // Send every beat with tlast low, for a tile that must end at its 256th beat
+  bit drop_last = 1'b0;
+
+  task automatic set_drop_last(input bit drop);
+    drop_last = drop;
+  endtask
+
   function automatic bit done();
     return start_seen == start_token && accepted == beat_count;
   endfunction
@@ -139,7 +146,7 @@ module stream_source #(
       if (active && offer_now(use_pattern, beat, cycle + 1)) begin
         tvalid <= 1'b1;
         tdata <= beats[beat][DATA_BITS-1:0];
-        tlast <= beats[beat][DATA_BITS];
+        tlast <= beats[beat][DATA_BITS] && !drop_last;
       end
       else begin
         tvalid <= 1'b0;

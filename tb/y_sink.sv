@@ -64,6 +64,11 @@ module y_sink #(
     expected_count = count;
   endtask
 
+  // Stop checking y for a stream that the test has broken
+  task automatic skip_check();
+    check_data = 1'b0;
+  endtask
+
   task automatic start();
     start_token++;
   endtask
