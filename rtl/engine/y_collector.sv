@@ -252,7 +252,9 @@ module y_collector #(
   end
 
   always_ff @(posedge clk) begin
-    if (assemble) begin
+    if (reset) begin
+      tlast_q <= 1'b0;
+    end else if (assemble) begin
       tlast_q <= last_beat;
     end
   end
