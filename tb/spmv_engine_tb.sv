@@ -19,6 +19,7 @@ module spmv_engine_tb;
   localparam int BACK_TO_BACK = 0;
   localparam int DUTY_TWO_IN_FIVE = 1;
   localparam int ONE_IN_EIGHT = 2;
+  localparam int RANDOM_GAPS = 3;
   localparam int ALWAYS_READY = 0;
   localparam int RANDOM_STRETCHES = 1;
   localparam int HELD_LOW = 2;
@@ -994,6 +995,11 @@ module spmv_engine_tb;
     run_case("long", BACK_TO_BACK, BACK_TO_BACK, BACK_TO_BACK);
     begin_phase("backpressure: 64 and 4 nonzero rows without the permutation, random y_tready");
     run_case("dr1", BACK_TO_BACK, BACK_TO_BACK, BACK_TO_BACK);
+    begin_phase("backpressure: long rows, random gaps on every inbound stream and random y_tready");
+    run_case("long", RANDOM_GAPS, RANDOM_GAPS, RANDOM_GAPS);
+    begin_phase("backpressure: short rows with one row-length beat in eight cycles");
+    y_check.set_ready(ALWAYS_READY);
+    run_case("short", BACK_TO_BACK, RANDOM_GAPS, ONE_IN_EIGHT);
   endtask
 
   task automatic test_reload();
@@ -1080,6 +1086,9 @@ module spmv_engine_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     y_check.set_seed(seed);
+    x_source.set_seed(seed + 1);
+    nz_source.set_seed(seed + 2);
+    rl_source.set_seed(seed + 3);
     $display("[%t] test %s, seed %0d, clk period %0.3f ns", $realtime, test, seed, period_ns);
     reset_both();
     case (test)

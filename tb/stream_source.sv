@@ -19,6 +19,7 @@ module stream_source #(
   localparam int BACK_TO_BACK = 0;
   localparam int DUTY_TWO_IN_FIVE = 1;
   localparam int ONE_IN_EIGHT = 2;
+  localparam int RANDOM_GAPS = 3;
 
   logic [WORD_BITS-1:0] beats [DEPTH];
   int beat_count = 0;
@@ -79,6 +80,13 @@ module stream_source #(
     stop_token++;
   endtask
 
+  // Random gaps from a seeded generator of its own
+  int unsigned random_state = 1;
+
+  task automatic set_seed(input int seed);
+    random_state = seed;
+  endtask
+
   // Send every beat with tlast low, for a tile that must end at its 256th beat
   bit drop_last = 1'b0;
 
@@ -96,6 +104,7 @@ module stream_source #(
     case (with_pattern)
       DUTY_TWO_IN_FIVE: return (at_cycle % 5 == 0) || (at_cycle % 5 == 2);
       ONE_IN_EIGHT: return at_cycle % 8 == 0;
+      RANDOM_GAPS: return random_state[18:16] > 2;
       default: return 1'b1;
     endcase
   endfunction
@@ -107,6 +116,7 @@ module stream_source #(
     bit active;
 
     cycle <= cycle + 1;
+    random_state <= random_state * 1664525 + 1013904223;
     beat = next_beat;
     use_pattern = pattern;
     active = running;
