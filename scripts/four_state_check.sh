@@ -16,22 +16,28 @@ done
 cell_model="$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 [ -f "$cell_model" ] || fail "missing $cell_model"
 
-# Collect the RTL, packages first, and the project's macro models. A case folder given as the
-# argument supplies a bad engine top in place of the real one, to show that the check fails.
+# Take the RTL in the order of the design description, and the project's macro models. A case
+# folder given as the argument supplies a bad engine top in place of the real one, to show
+# that the check fails.
+design=designs/spmv_engine.json
+[ -f "$design" ] || fail "missing $design"
+rtl=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$design") ||
+  fail "cannot read the file list of $design"
 engine_top=rtl/engine/spmv_engine.sv
 if [ $# -ge 1 ]; then
   engine_top="$1/spmv_engine.v"
   echo "four_state: engine top replaced by $engine_top"
+  rtl=$(echo $rtl | tr ' ' '\n' | grep -v '^rtl/engine/spmv_engine.sv$' | tr '\n' ' ')
+  rtl="$rtl $engine_top"
 fi
-[ -f "$engine_top" ] || fail "missing $engine_top"
-[ -f rtl/engine/spmv_engine.sv ] || fail "missing rtl/engine/spmv_engine.sv"
-packages=$(find rtl -name '*_pkg.sv' | sort)
-modules=$(find rtl -name '*.sv' ! -name '*_pkg.sv' ! -path rtl/engine/spmv_engine.sv | sort)
+for file in $rtl; do
+  [ -f "$file" ] || fail "missing $file"
+done
 models=$(find sim -name '*.sv' | sort)
 [ -n "$models" ] || fail "no macro models under sim/"
 bench=tests/four_state/spmv_engine_x_tb.v
 [ -f "$bench" ] || fail "missing $bench"
-files="$packages $modules $engine_top $models $bench"
+files="$rtl $models $bench"
 
 # Compile
 work=build/four_state
