@@ -4,46 +4,46 @@ module slice_row_length #(
   parameter int XREAD_LATENCY = 3,
   parameter int ROOM_WIDTH = 5
 ) (
-  input  logic                      clk,
-  input  logic                      reset,
+  input  logic                       clk,
+  input  logic                       reset,
 
-  input  logic                      beat_ready,
-  input  logic                      beat_last,
-  input  logic [48*LANES-1:0]       beat_data,
-  output logic                      beat_read,
-  input  logic [11:0]               col_limit,
+  input  logic                       beat_ready,
+  input  logic                       beat_last,
+  input  logic [48*LANES-1:0]        beat_data,
+  output logic                       beat_read,
+  input  logic [11:0]                col_limit,
 
-  input  logic                      feed_write,
-  input  logic                      feed_end,
-  input  logic [11:0]               feed_length,
-  input  logic [7:0]                feed_row,
-  input  logic                      feed_bank,
-  output logic                      window_room,
-  output logic                      flush_drop,
-  input  logic                      credit_wait,
-  input  logic                      wait_bank,
-  input  logic                      row_waiting,
+  input  logic                       feed_write,
+  input  logic                       feed_end,
+  input  logic [11:0]                feed_length,
+  input  logic [7:0]                 feed_row,
+  input  logic                       feed_bank,
+  output logic                       window_room,
+  output logic                       flush_drop,
+  input  logic                       credit_wait,
+  input  logic                       wait_bank,
+  input  logic                       row_waiting,
 
-  input  logic [ROOM_WIDTH-1:0]     result_room,
+  input  logic [ROOM_WIDTH-1:0]      result_room,
   output logic [$clog2(LANES+1)-1:0] result_reserve,
 
-  output logic                      beat_valid,
-  output logic [1:0]                beat_slot,
-  output logic                      head_open,
-  output logic                      tail_open,
-  output logic [LANES-1:0]          lane_nz,
-  output logic [LANES-1:0]          lane_empty,
-  output logic [LANES-1:0]          lane_start,
-  output logic [LANES-1:0]          lane_end,
-  output logic [32*LANES-1:0]       lane_value,
-  output logic [11*LANES-1:0]       lane_column,
-  output logic [8*LANES-1:0]        end_row,
-  output logic [LANES-1:0]          end_bank,
+  output logic                       beat_valid,
+  output logic [1:0]                 beat_slot,
+  output logic                       head_open,
+  output logic                       tail_open,
+  output logic [LANES-1:0]           lane_nz,
+  output logic [LANES-1:0]           lane_empty,
+  output logic [LANES-1:0]           lane_start,
+  output logic [LANES-1:0]           lane_end,
+  output logic [32*LANES-1:0]        lane_value,
+  output logic [11*LANES-1:0]        lane_column,
+  output logic [8*LANES-1:0]         end_row,
+  output logic [LANES-1:0]           end_bank,
 
-  output logic                      err_column,
-  output logic                      err_order,
-  output logic                      pass_done,
-  output logic                      busy
+  output logic                       err_column,
+  output logic                       err_order,
+  output logic                       pass_done,
+  output logic                       busy
 );
 
   // Saturated lengths: a row with SATURATED or more lanes left cannot end within the beat
@@ -62,64 +62,78 @@ module slice_row_length #(
 
   state_t state_q;
 
-  // Window of length entries
-  logic                   window_end_q    [LANES];
-  logic [11:0]            window_length_q [LANES];
-  logic [CODE_WIDTH-1:0]  window_code_q   [LANES];
-  logic [7:0]             window_row_q    [LANES];
-  logic                   window_bank_q   [LANES];
-  logic [INDEX_WIDTH-1:0] window_count_q;
+  // Window of length entries: the end flags and saturated codes shift with every pop, and the
+  // wide fields stay in place in a ring, so that the walk's pop count drives few flops.
+  logic                      window_end_q   [LANES];
+  logic [CODE_WIDTH-1:0]     window_code_q  [LANES];
+  logic [LANES-1:0]          window_valid_q;
+  logic [INDEX_WIDTH-1:0]    window_count_q;
+  logic [POSITION_WIDTH-1:0] ring_head_q;
+  logic [11:0]               ring_length_q  [LANES];
+  logic [7:0]                ring_row_q     [LANES];
+  logic                      ring_bank_q    [LANES];
 
   // Slot state
-  logic [1:0]             slot_q;
-  logic [3:0]             open_q;
-  logic [CODE_WIDTH-1:0]  remaining_code_q [4];
-  logic [11:0]            remaining_q      [4];
-  logic [7:0]             slot_row_q       [4];
-  logic                   slot_bank_q      [4];
+  logic [1:0]                slot_q;
+  logic [3:0]                open_q;
+  logic [CODE_WIDTH-1:0]     remaining_code_q [4];
+  logic [11:0]               remaining_q      [4];
+  logic [7:0]                slot_row_q       [4];
+  logic                      slot_bank_q      [4];
 
-  // Deferred update of the remaining count
-  logic                   pending_q;
-  logic [1:0]             pending_slot_q;
-  logic [11:0]            pending_base_q;
-  logic [INDEX_WIDTH-1:0] pending_used_q;
+  // Deferred slot update
+  logic                      pending_q;
+  logic [1:0]                pending_slot_q;
+  logic                      pending_new_q;
+  logic [11:0]               pending_base_q;
+  logic [INDEX_WIDTH-1:0]    pending_used_q;
+  logic [7:0]                pending_row_q;
+  logic                      pending_bank_q;
 
-  logic [XREAD_WIDTH-1:0] xread_q;
-  logic                   reported_q;
+  logic [XREAD_WIDTH-1:0]    xread_q;
+  logic                      reported_q;
 
   // Walk results
-  logic                   open;
-  logic [CODE_WIDTH-1:0]  remaining;
-  logic [INDEX_WIDTH-1:0] taken;
+  logic                      open;
+  logic [CODE_WIDTH-1:0]     remaining;
+  logic [LANES:0]            pick;
+  logic [INDEX_WIDTH-1:0]    taken;
   logic [POSITION_WIDTH-1:0] source;
-  logic                   from_head;
-  logic [INDEX_WIDTH-1:0] used;
-  logic                   need_more;
-  logic                   meets_end;
-  logic [LANES-1:0]       nz_d;
-  logic [LANES-1:0]       empty_d;
-  logic [LANES-1:0]       start_d;
-  logic [LANES-1:0]       end_d;
-  logic [8*LANES-1:0]     end_row_d;
-  logic [LANES-1:0]       end_bank_d;
-  logic [LANES-1:0]       over_limit;
-  logic [INDEX_WIDTH-1:0] ends;
+  logic                      from_head;
+  logic [INDEX_WIDTH-1:0]    used;
+  logic                      need_more;
+  logic                      meets_end;
+  logic                      pick_valid;
+  logic                      pick_end;
+  logic [CODE_WIDTH-1:0]     pick_code;
+  logic [LANES-1:0]          nz_d;
+  logic [LANES-1:0]          empty_d;
+  logic [LANES-1:0]          start_d;
+  logic [LANES-1:0]          end_d;
+  logic [POSITION_WIDTH-1:0] row_source [LANES];
+  logic [LANES-1:0]          row_from_head;
+  logic [LANES-1:0]          over_limit;
+  logic [INDEX_WIDTH-1:0]    ends;
 
-  logic                   consume;
-  logic                   present;
-  logic [INDEX_WIDTH-1:0] pop;
-  logic                   end_found;
-  logic [INDEX_WIDTH-1:0] end_index;
-  logic                   start_flush;
-  logic                   finish_end;
-  logic                   raise_wait;
-  logic [11:0]            remaining_next;
-  logic [CODE_WIDTH-1:0]  feed_code;
+  logic                      consume;
+  logic                      present;
+  logic                      load;
+  logic [INDEX_WIDTH-1:0]    pop;
+  logic                      end_found;
+  logic [INDEX_WIDTH-1:0]    end_index;
+  logic                      start_flush;
+  logic                      finish_end;
+  logic                      raise_wait;
+  logic [11:0]               remaining_next;
+  logic [CODE_WIDTH-1:0]     feed_code;
+  logic [POSITION_WIDTH-1:0] ring_tail;
+  logic [POSITION_WIDTH-1:0] tail_position;
 
-  // Walk the lanes of the beat in order
+  // Walk the lanes of the beat in order; pick marks the next window entry one-hot
   always_comb begin
     open = open_q[slot_q];
     remaining = remaining_code_q[slot_q];
+    pick = (LANES+1)'(1);
     taken = '0;
     source = '0;
     from_head = 1'b1;
@@ -131,6 +145,16 @@ module slice_row_length #(
     start_d = '0;
     end_d = '0;
     for (int i = 0; i < LANES; i++) begin
+      pick_valid = 1'b0;
+      pick_end = 1'b0;
+      pick_code = '0;
+      for (int j = 0; j < LANES; j++) begin
+        if (pick[j]) begin
+          pick_valid = window_valid_q[j];
+          pick_end = window_end_q[j];
+          pick_code = window_code_q[j];
+        end
+      end
       if (!beat_data[48*i+47] && !need_more) begin
         if (open) begin
           nz_d[i] = 1'b1;
@@ -141,31 +165,32 @@ module slice_row_length #(
           end else if (remaining != CODE_WIDTH'(SATURATED)) begin
             remaining = remaining - 1'b1;
           end
-        end else if (taken >= window_count_q) begin
+        end else if (!pick_valid) begin
           need_more = 1'b1;
-        end else if (window_end_q[POSITION_WIDTH'(taken)]) begin
+        end else if (pick_end) begin
           meets_end = 1'b1;
         end else begin
           start_d[i] = 1'b1;
           source = POSITION_WIDTH'(taken);
           from_head = 1'b0;
+          pick = pick << 1;
           taken = taken + 1'b1;
           used = INDEX_WIDTH'(1);
-          if (window_code_q[source] == '0) begin
+          if (pick_code == '0) begin
             empty_d[i] = 1'b1;
             end_d[i] = 1'b1;
-          end else if (window_code_q[source] == CODE_WIDTH'(1)) begin
+          end else if (pick_code == CODE_WIDTH'(1)) begin
             nz_d[i] = 1'b1;
             end_d[i] = 1'b1;
           end else begin
             nz_d[i] = 1'b1;
             open = 1'b1;
-            remaining = (window_code_q[source] == CODE_WIDTH'(SATURATED)) ? CODE_WIDTH'(SATURATED) : window_code_q[source] - 1'b1;
+            remaining = (pick_code == CODE_WIDTH'(SATURATED)) ? CODE_WIDTH'(SATURATED) : pick_code - 1'b1;
           end
         end
       end
-      end_row_d[8*i +: 8] = from_head ? slot_row_q[slot_q] : window_row_q[source];
-      end_bank_d[i] = from_head ? slot_bank_q[slot_q] : window_bank_q[source];
+      row_source[i] = source;
+      row_from_head[i] = from_head;
     end
   end
 
@@ -190,12 +215,16 @@ module slice_row_length #(
   assign beat_read = consume;
   assign result_reserve = present ? ends : '0;
 
+  // Load the descriptor and the deferred update whenever a beat waits, because the late
+  // consume signal would otherwise gate every one of these flops
+  assign load = (state_q == RUN) && beat_ready;
+
   // Find the first pass end in the window
   always_comb begin
     end_found = 1'b0;
     end_index = '0;
     for (int i = LANES - 1; i >= 0; i--) begin
-      if (window_end_q[i] && INDEX_WIDTH'(i) < window_count_q) begin
+      if (window_end_q[i] && window_valid_q[i]) begin
         end_found = 1'b1;
         end_index = INDEX_WIDTH'(i);
       end
@@ -203,8 +232,8 @@ module slice_row_length #(
   end
 
   // Check the pass end
-  assign start_flush = (state_q == PASS_END) && ((open_q != 4'd0) || (window_count_q != '0 && !window_end_q[0]) || (window_count_q == '0 && row_waiting));
-  assign finish_end = ((state_q == PASS_END) && !start_flush && window_count_q != '0) || ((state_q == FLUSH) && end_found);
+  assign start_flush = (state_q == PASS_END) && ((open_q != 4'd0) || (window_valid_q[0] && !window_end_q[0]) || (!window_valid_q[0] && row_waiting));
+  assign finish_end = ((state_q == PASS_END) && !start_flush && window_valid_q[0]) || ((state_q == FLUSH) && end_found);
   assign flush_drop = (state_q == FLUSH) && !end_found;
 
   // Select how many window entries leave
@@ -219,26 +248,18 @@ module slice_row_length #(
     end
   end
 
-  assign window_room = window_count_q < INDEX_WIDTH'(LANES);
+  assign window_room = !window_valid_q[LANES-1];
   assign feed_code = (feed_length >= 12'(SATURATED)) ? CODE_WIDTH'(SATURATED) : CODE_WIDTH'(feed_length);
 
-  // Shift the window and append the feeder's entry
+  // Shift the narrow window and append the feeder's entry
   always_ff @(posedge clk) begin
-    if (pop != '0 || feed_write) begin
-      for (int i = 0; i < LANES; i++) begin
-        if (INDEX_WIDTH'(i) + pop < window_count_q) begin
-          window_end_q[i] <= window_end_q[POSITION_WIDTH'(INDEX_WIDTH'(i) + pop)];
-          window_length_q[i] <= window_length_q[POSITION_WIDTH'(INDEX_WIDTH'(i) + pop)];
-          window_code_q[i] <= window_code_q[POSITION_WIDTH'(INDEX_WIDTH'(i) + pop)];
-          window_row_q[i] <= window_row_q[POSITION_WIDTH'(INDEX_WIDTH'(i) + pop)];
-          window_bank_q[i] <= window_bank_q[POSITION_WIDTH'(INDEX_WIDTH'(i) + pop)];
-        end else if (INDEX_WIDTH'(i) + pop == window_count_q) begin
-          window_end_q[i] <= feed_end;
-          window_length_q[i] <= feed_length;
-          window_code_q[i] <= feed_code;
-          window_row_q[i] <= feed_row;
-          window_bank_q[i] <= feed_bank;
-        end
+    for (int i = 0; i < LANES; i++) begin
+      if (INDEX_WIDTH'(i) + pop < window_count_q) begin
+        window_end_q[i] <= window_end_q[POSITION_WIDTH'(INDEX_WIDTH'(i) + pop)];
+        window_code_q[i] <= window_code_q[POSITION_WIDTH'(INDEX_WIDTH'(i) + pop)];
+      end else if (INDEX_WIDTH'(i) + pop == window_count_q && feed_write) begin
+        window_end_q[i] <= feed_end;
+        window_code_q[i] <= feed_code;
       end
     end
   end
@@ -246,8 +267,25 @@ module slice_row_length #(
   always_ff @(posedge clk) begin
     if (reset) begin
       window_count_q <= '0;
+      window_valid_q <= '0;
+      ring_head_q <= '0;
     end else begin
       window_count_q <= window_count_q - pop + INDEX_WIDTH'(feed_write);
+      for (int i = 0; i < LANES; i++) begin
+        window_valid_q[i] <= INDEX_WIDTH'(i) < window_count_q - pop + INDEX_WIDTH'(feed_write);
+      end
+      ring_head_q <= ring_position(ring_head_q, pop);
+    end
+  end
+
+  // Write the wide fields behind the last entry, which no pop of this cycle moves
+  assign ring_tail = ring_position(ring_head_q, window_count_q);
+
+  always_ff @(posedge clk) begin
+    if (feed_write) begin
+      ring_length_q[ring_tail] <= feed_length;
+      ring_row_q[ring_tail] <= feed_row;
+      ring_bank_q[ring_tail] <= feed_bank;
     end
   end
 
@@ -295,7 +333,7 @@ module slice_row_length #(
 
   assign pass_done = (state_q == DONE) && (xread_q == '0);
 
-  // Keep each slot's open row
+  // Keep each slot's open flag at once
   always_ff @(posedge clk) begin
     if (reset) begin
       open_q <= 4'd0;
@@ -306,14 +344,8 @@ module slice_row_length #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (consume && open && !from_head) begin
-      slot_row_q[slot_q] <= window_row_q[source];
-      slot_bank_q[slot_q] <= window_bank_q[source];
-    end
-  end
-
-  // Defer the 12-bit remaining count, which the slot needs again four beats later at the earliest
+  // Defer the rest of the slot update by a cycle, since a slot is read again four beats later
+  // at the earliest. This keeps the 12-bit remaining count off the walk.
   always_ff @(posedge clk) begin
     if (reset) begin
       pending_q <= 1'b0;
@@ -322,11 +354,16 @@ module slice_row_length #(
     end
   end
 
+  assign tail_position = ring_position(ring_head_q, INDEX_WIDTH'(source));
+
   always_ff @(posedge clk) begin
-    if (consume && open) begin
+    if (load) begin
       pending_slot_q <= slot_q;
-      pending_base_q <= from_head ? remaining_q[slot_q] : window_length_q[source];
+      pending_new_q <= !from_head;
+      pending_base_q <= from_head ? remaining_q[slot_q] : ring_length_q[tail_position];
       pending_used_q <= used;
+      pending_row_q <= ring_row_q[tail_position];
+      pending_bank_q <= ring_bank_q[tail_position];
     end
   end
 
@@ -336,6 +373,13 @@ module slice_row_length #(
     if (pending_q) begin
       remaining_q[pending_slot_q] <= remaining_next;
       remaining_code_q[pending_slot_q] <= (remaining_next >= 12'(SATURATED)) ? CODE_WIDTH'(SATURATED) : CODE_WIDTH'(remaining_next);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pending_q && pending_new_q) begin
+      slot_row_q[pending_slot_q] <= pending_row_q;
+      slot_bank_q[pending_slot_q] <= pending_bank_q;
     end
   end
 
@@ -349,7 +393,7 @@ module slice_row_length #(
   end
 
   always_ff @(posedge clk) begin
-    if (present) begin
+    if (load) begin
       beat_slot <= slot_q;
       head_open <= open_q[slot_q];
       tail_open <= open;
@@ -357,20 +401,25 @@ module slice_row_length #(
       lane_empty <= empty_d;
       lane_start <= start_d;
       lane_end <= end_d;
-      end_row <= end_row_d;
-      end_bank <= end_bank_d;
       for (int i = 0; i < LANES; i++) begin
+        end_row[8*i +: 8] <= row_from_head[i] ? slot_row_q[slot_q] : ring_row_q[ring_position(ring_head_q, INDEX_WIDTH'(row_source[i]))];
+        end_bank[i] <= row_from_head[i] ? slot_bank_q[slot_q] : ring_bank_q[ring_position(ring_head_q, INDEX_WIDTH'(row_source[i]))];
         lane_value[32*i +: 32] <= beat_data[48*i +: 32];
         lane_column[11*i +: 11] <= beat_data[48*i+32 +: 11];
       end
     end
   end
 
-  // Report a wait for a bank that one of the slice's own open rows holds, once a wait
+  // Report a wait for a bank that one of the slice's own open rows holds, once a wait. A row
+  // started in the last cycle has its bank in the deferred update still.
   always_comb begin
     raise_wait = 1'b0;
     for (int s = 0; s < 4; s++) begin
-      if (open_q[s] && slot_bank_q[s] == wait_bank) begin
+      if (pending_q && pending_new_q && pending_slot_q == 2'(s)) begin
+        if (open_q[s] && pending_bank_q == wait_bank) begin
+          raise_wait = 1'b1;
+        end
+      end else if (open_q[s] && slot_bank_q[s] == wait_bank) begin
         raise_wait = 1'b1;
       end
     end
@@ -388,5 +437,14 @@ module slice_row_length #(
   assign err_column = present && (((nz_d | empty_d) & over_limit) != '0);
   assign err_order = (consume && meets_end) || start_flush || raise_wait;
   assign busy = (state_q != RUN) || pending_q || beat_valid;
+
+  function automatic logic [POSITION_WIDTH-1:0] ring_position(input logic [POSITION_WIDTH-1:0] base, input logic [INDEX_WIDTH-1:0] step);
+    logic [INDEX_WIDTH:0] sum;
+    sum = (INDEX_WIDTH+1)'(base) + (INDEX_WIDTH+1)'(step);
+    if (sum >= (INDEX_WIDTH+1)'(LANES)) begin
+      sum = sum - (INDEX_WIDTH+1)'(LANES);
+    end
+    return POSITION_WIDTH'(sum);
+  endfunction
 
 endmodule
