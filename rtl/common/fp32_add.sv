@@ -32,31 +32,53 @@ module fp32_add (
   assign nan_b = (exponent_b == 8'hFF) && (b[22:0] != 23'd0);
   assign subtract = a[31] ^ b[31];
 
+  // Flush subnormal mantissas
+  logic [23:0] mantissa_a;
+  logic [23:0] mantissa_b;
+
+  assign mantissa_a = zero_a ? 24'd0 : {1'b1, a[22:0]};
+  assign mantissa_b = zero_b ? 24'd0 : {1'b1, b[22:0]};
+
   // Order operands by exponent
   logic [8:0]  difference_ab;
   logic [7:0]  difference_ba;
   logic        swap;
   logic [31:0] larger;
-  logic [30:0] smaller;
-  logic [7:0]  shift;
   logic [23:0] mantissa_smaller;
 
   assign difference_ab = {1'b0, exponent_a} - {1'b0, exponent_b};
   assign difference_ba = exponent_b - exponent_a;
   assign swap = difference_ab[8];
   assign larger = swap ? b : a;
-  assign smaller = swap ? a[30:0] : b[30:0];
-  assign shift = swap ? difference_ba : difference_ab[7:0];
-  assign mantissa_smaller = (smaller[30:23] == 8'd0) ? 24'd0 : {1'b1, smaller[22:0]};
+  assign mantissa_smaller = swap ? mantissa_a : mantissa_b;
 
-  // Align the smaller operand, keeping guard, round and sticky bits
+  // Saturate both shifts and find both sticky bits before the order is known
+  logic [4:0]  shift_ab;
+  logic [4:0]  shift_ba;
+  logic [23:0] below_ab;
+  logic [23:0] below_ba;
+  logic        sticky;
   logic [4:0]  shift_amount;
-  logic [49:0] aligned_wide;
+  logic        shift_small;
+
+  assign shift_ab = (difference_ab[7:0] > 8'd26) ? 5'd26 : difference_ab[4:0];
+  assign shift_ba = (difference_ba > 8'd26) ? 5'd26 : difference_ba[4:0];
+
+  for (genvar i = 0; i < 24; i++) begin : g_below
+    assign below_ab[i] = shift_ab > 5'(i + 2);
+    assign below_ba[i] = shift_ba > 5'(i + 2);
+  end
+
+  assign sticky = swap ? ((mantissa_a & below_ba) != 24'd0) : ((mantissa_b & below_ab) != 24'd0);
+  assign shift_amount = swap ? shift_ba : shift_ab;
+  assign shift_small = swap ? (difference_ba <= 8'd1) : (difference_ab[7:0] <= 8'd1);
+
+  // Align the smaller operand, keeping guard and round bits above the sticky bit
+  logic [25:0] aligned_top;
   logic [26:0] aligned;
 
-  assign shift_amount = (shift > 8'd26) ? 5'd26 : shift[4:0];
-  assign aligned_wide = {mantissa_smaller, 26'd0} >> shift_amount;
-  assign aligned = {aligned_wide[49:24], aligned_wide[23:0] != 24'd0} ^ {27{subtract}};
+  assign aligned_top = {mantissa_smaller, 2'b00} >> shift_amount;
+  assign aligned = {aligned_top, sticky} ^ {27{subtract}};
 
   // Subtract exactly when the exponents differ by at most one
   logic        near;
@@ -68,7 +90,7 @@ module fp32_add (
   logic [24:0] near_difference;
   logic        near_sign;
 
-  assign near = subtract && (shift <= 8'd1);
+  assign near = subtract && shift_small;
   assign odd_difference = {1'b1, larger[22:0], 1'b0} - {1'b0, mantissa_smaller};
   assign difference_fraction_ab = {1'b0, a[22:0]} - {1'b0, b[22:0]};
   assign difference_fraction_ba = b[22:0] - a[22:0];
@@ -126,45 +148,66 @@ module fp32_add (
 
   // Add or subtract the aligned operands
   logic [27:0] far_sum;
+  logic        far_sum_carry_unused;
 
-  assign far_sum = {2'b01, fraction_1, 3'b000} + {subtract_1, aligned_1} + {27'd0, subtract_1};
+  prefix_adder #(
+    .WIDTH (28)
+  ) u_far_adder (
+    .a         ({2'b01, fraction_1, 3'b000}),
+    .b         ({subtract_1, aligned_1}),
+    .carry_in  (subtract_1),
+    .sum       (far_sum),
+    .carry_out (far_sum_carry_unused)
+  );
+
+  // Round each place that the leading one can take, beside the normalization decision
+  logic [22:0] window_fraction [3];
+  logic        window_guard [3];
+  logic        window_sticky [3];
+  logic [22:0] window_rounded [3];
+  logic        window_carry [3];
+
+  assign window_fraction[0] = far_sum[24:2];
+  assign window_guard[0] = far_sum[1];
+  assign window_sticky[0] = far_sum[0];
+  assign window_fraction[1] = far_sum[25:3];
+  assign window_guard[1] = far_sum[2];
+  assign window_sticky[1] = far_sum[1:0] != 2'd0;
+  assign window_fraction[2] = far_sum[26:4];
+  assign window_guard[2] = far_sum[3];
+  assign window_sticky[2] = far_sum[2:0] != 3'd0;
+
+  for (genvar w = 0; w < 3; w++) begin : g_window
+    logic [23:0] incremented;
+    logic        round_up;
+
+    assign incremented = {1'b0, window_fraction[w]} + 24'd1;
+    assign round_up = window_guard[w] && (window_sticky[w] || window_fraction[w][0]);
+    assign window_rounded[w] = round_up ? incremented[22:0] : window_fraction[w];
+    assign window_carry[w] = round_up && incremented[23];
+  end
 
   // Normalize by one place at most
   logic        far_carry_out;
   logic        far_aligned;
-  logic [22:0] far_fraction;
-  logic        far_guard;
-  logic        far_sticky;
+  logic [22:0] far_rounded;
+  logic        far_round_carry;
 
   assign far_carry_out = far_sum[27];
   assign far_aligned = far_sum[26];
 
   always_comb begin
     if (far_carry_out) begin
-      far_fraction = far_sum[26:4];
-      far_guard = far_sum[3];
-      far_sticky = far_sum[2:0] != 3'd0;
+      far_rounded = window_rounded[2];
+      far_round_carry = window_carry[2];
     end else if (far_aligned) begin
-      far_fraction = far_sum[25:3];
-      far_guard = far_sum[2];
-      far_sticky = far_sum[1:0] != 2'd0;
+      far_rounded = window_rounded[1];
+      far_round_carry = window_carry[1];
     end else begin
-      far_fraction = far_sum[24:2];
-      far_guard = far_sum[1];
-      far_sticky = far_sum[0];
+      far_rounded = window_rounded[0];
+      far_round_carry = window_carry[0];
     end
   end
-
-  // Round the far result to nearest even, incrementing beside the decision
-  logic [23:0] far_incremented;
-  logic        far_round_up;
-  logic [22:0] far_rounded;
-  logic        far_round_carry;
-
-  assign far_incremented = {1'b0, far_fraction} + 24'd1;
-  assign far_round_up = far_guard && (far_sticky || far_fraction[0]);
-  assign far_rounded = far_round_up ? far_incremented[22:0] : far_fraction;
-  assign far_round_carry = far_round_up && far_incremented[23];
 
   // Select the far exponent from its four candidates
   logic [7:0] exponent_down;

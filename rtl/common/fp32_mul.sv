@@ -202,21 +202,40 @@ module fp32_mul (
 
   // Add the two rows
   logic [47:0] full_product;
-  logic        normalize;
-  logic [22:0] mantissa_2;
-  logic        guard_2;
-  logic        sticky_2;
-  logic        round_up_2;
+  logic        product_carry_unused;
 
-  assign full_product = sum_row_1 + carry_row_1;
+  prefix_adder #(
+    .WIDTH (48)
+  ) u_product_adder (
+    .a         (sum_row_1),
+    .b         (carry_row_1),
+    .carry_in  (1'b0),
+    .sum       (full_product),
+    .carry_out (product_carry_unused)
+  );
+
+  // Round for both places of the leading one beside the add's top bit
+  logic        normalize;
+  logic        sticky_narrow;
+  logic        round_up_narrow;
+  logic        round_up_wide;
+  logic        ones_narrow;
+  logic        ones_wide;
+  logic [22:0] mantissa_2;
+  logic        round_up_2;
+  logic        round_carry;
+
   assign normalize = full_product[47];
+  assign sticky_narrow = full_product[21:0] != 22'd0;
+  assign round_up_narrow = full_product[22] && (sticky_narrow || full_product[23]);
+  assign round_up_wide = full_product[23] && (sticky_narrow || full_product[22] || full_product[24]);
+  assign ones_narrow = full_product[45:23] == 23'h7F_FFFF;
+  assign ones_wide = full_product[46:24] == 23'h7F_FFFF;
   assign mantissa_2 = normalize ? full_product[46:24] : full_product[45:23];
-  assign guard_2 = normalize ? full_product[23] : full_product[22];
-  assign sticky_2 = (full_product[21:0] != 22'd0) || (normalize && full_product[22]);
-  assign round_up_2 = guard_2 && (sticky_2 || mantissa_2[0]);
+  assign round_up_2 = normalize ? round_up_wide : round_up_narrow;
+  assign round_carry = normalize ? (round_up_wide && ones_wide) : (round_up_narrow && ones_narrow);
 
   // Check the exponent range for each carry that normalizing and rounding can add
-  logic       round_carry;
   logic [9:0] exponent_candidate [3];
   logic [2:0] candidate_underflow;
   logic [2:0] candidate_overflow;
@@ -224,8 +243,6 @@ module fp32_mul (
   logic [7:0] exponent_final;
   logic       underflow;
   logic       overflow;
-
-  assign round_carry = round_up_2 && (mantissa_2 == 23'h7F_FFFF);
 
   for (genvar k = 0; k < 3; k++) begin : g_exponent_candidate
     assign exponent_candidate[k] = exponent_1 + 10'(k);

@@ -129,7 +129,8 @@ module accumulator #(
     end
   end
 
-  // Write a new row's tail at once, or the head's sum when the row goes on
+  // Write a new row's tail at once, or the head's sum when the row goes on. The sum lands at the
+  // end of the fourth cycle, so the slot's next beat reads it from the register without a bypass.
   logic write_back;
 
   assign write_back = valid_q[2] && sum_valid && continues_q[2];

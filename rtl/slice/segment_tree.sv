@@ -4,7 +4,7 @@ module segment_tree #(
 ) (
   input  logic                clk,
   input  logic                reset,
-  input  logic                in_valid,
+  input  logic                control_valid,
   input  logic [LANES-1:0]    lane_in_row,
   input  logic [LANES-1:0]    lane_empty,
   input  logic [LANES-1:0]    lane_end,
@@ -15,17 +15,6 @@ module segment_tree #(
 
   // An absent operand is -0.0, which leaves the other operand unchanged
   localparam logic [31:0] NEGATIVE_ZERO = 32'h8000_0000;
-
-  // Take +0.0 for empty rows
-  logic [31:0] value [4];
-
-  for (genvar i = 0; i < 4; i++) begin : g_value
-    if (i < LANES) begin : g_lane
-      assign value[i] = lane_empty[i] ? 32'd0 : lane_product[32*i +: 32];
-    end else begin : g_missing
-      assign value[i] = NEGATIVE_ZERO;
-    end
-  end
 
   // Extend the lane flags to four lanes
   logic [3:0] in_row;
@@ -57,27 +46,30 @@ module segment_tree #(
   assign left_open = left_at_one ? !row_end[1] : !row_end[0];
   assign merge_middle = left_any && right_any && left_open;
 
-  // Carry the second level's controls along the first level
+  // Register the controls, which come a cycle ahead of the products
+  logic [4:0] valid_q;
+  logic [3:0] in_row_q [3];
+  logic [LANES-1:0] empty_q;
+  logic       merge_low_q;
+  logic       left_at_one_q [3];
+  logic       right_at_two_q [5];
+  logic       right_any_q [3];
+  logic       merge_middle_q [3];
   logic [2:0] adder_valid_unused;
-
-  logic [3:0] valid_q;
-  logic [3:0] in_row_q [2];
-  logic       left_at_one_q [2];
-  logic       right_at_two_q [4];
-  logic       right_any_q [2];
-  logic       merge_middle_q [2];
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      valid_q <= 4'd0;
+      valid_q <= 5'd0;
     end else begin
-      valid_q <= {valid_q[2:0], in_valid};
+      valid_q <= {valid_q[3:0], control_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (in_valid) begin
+    if (control_valid) begin
       in_row_q[0] <= in_row;
+      empty_q <= lane_empty;
+      merge_low_q <= merge_low;
       left_at_one_q[0] <= left_at_one;
       right_at_two_q[0] <= right_at_two;
       right_any_q[0] <= right_any;
@@ -85,25 +77,34 @@ module segment_tree #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (valid_q[0]) begin
-      in_row_q[1] <= in_row_q[0];
-      left_at_one_q[1] <= left_at_one_q[0];
-      right_at_two_q[1] <= right_at_two_q[0];
-      right_any_q[1] <= right_any_q[0];
-      merge_middle_q[1] <= merge_middle_q[0];
+  for (genvar k = 1; k < 3; k++) begin : g_control
+    always_ff @(posedge clk) begin
+      if (valid_q[k-1]) begin
+        in_row_q[k] <= in_row_q[k-1];
+        left_at_one_q[k] <= left_at_one_q[k-1];
+        right_at_two_q[k] <= right_at_two_q[k-1];
+        right_any_q[k] <= right_any_q[k-1];
+        merge_middle_q[k] <= merge_middle_q[k-1];
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (valid_q[1]) begin
-      right_at_two_q[2] <= right_at_two_q[1];
+  for (genvar k = 3; k < 5; k++) begin : g_position_control
+    always_ff @(posedge clk) begin
+      if (valid_q[k-1]) begin
+        right_at_two_q[k] <= right_at_two_q[k-1];
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (valid_q[2]) begin
-      right_at_two_q[3] <= right_at_two_q[2];
+  // Take +0.0 for empty rows
+  logic [31:0] value [4];
+
+  for (genvar i = 0; i < 4; i++) begin : g_value
+    if (i < LANES) begin : g_lane
+      assign value[i] = empty_q[i] ? 32'd0 : lane_product[32*i +: 32];
+    end else begin : g_missing
+      assign value[i] = NEGATIVE_ZERO;
     end
   end
 
@@ -114,21 +115,21 @@ module segment_tree #(
   fp32_add u_add_low (
     .clk       (clk),
     .reset     (reset),
-    .in_valid  (in_valid && in_row[1]),
-    .a         (merge_low ? value[0] : NEGATIVE_ZERO),
+    .in_valid  (valid_q[0] && in_row_q[0][1]),
+    .a         (merge_low_q ? value[0] : NEGATIVE_ZERO),
     .b         (value[1]),
     .out_valid (adder_valid_unused[0]),
     .sum       (sum_low)
   );
 
   always_ff @(posedge clk) begin
-    if (in_valid && in_row[0]) begin
+    if (valid_q[0] && in_row_q[0][0]) begin
       lane0_q[0] <= value[0];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (valid_q[0] && in_row_q[0][0]) begin
+    if (valid_q[1] && in_row_q[1][0]) begin
       lane0_q[1] <= lane0_q[0];
     end
   end
@@ -138,11 +139,19 @@ module segment_tree #(
   logic [31:0] lane2_q [2];
 
   if (LANES == 4) begin : g_high_pair
+    logic merge_high_q;
+
+    always_ff @(posedge clk) begin
+      if (control_valid) begin
+        merge_high_q <= merge_high;
+      end
+    end
+
     fp32_add u_add_high (
       .clk       (clk),
       .reset     (reset),
-      .in_valid  (in_valid && in_row[3]),
-      .a         (merge_high ? value[2] : NEGATIVE_ZERO),
+      .in_valid  (valid_q[0] && in_row_q[0][3]),
+      .a         (merge_high_q ? value[2] : NEGATIVE_ZERO),
       .b         (value[3]),
       .out_valid (adder_valid_unused[1]),
       .sum       (sum_high)
@@ -153,13 +162,13 @@ module segment_tree #(
   end
 
   always_ff @(posedge clk) begin
-    if (in_valid && in_row[2]) begin
+    if (valid_q[0] && in_row_q[0][2]) begin
       lane2_q[0] <= value[2];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (valid_q[0] && in_row_q[0][2]) begin
+    if (valid_q[1] && in_row_q[1][2]) begin
       lane2_q[1] <= lane2_q[0];
     end
   end
@@ -169,14 +178,14 @@ module segment_tree #(
   logic [31:0] right_operand;
   logic [31:0] sum_middle;
 
-  assign left_operand = left_at_one_q[1] ? sum_low : lane0_q[1];
-  assign right_operand = right_at_two_q[1] ? lane2_q[1] : sum_high;
+  assign left_operand = left_at_one_q[2] ? sum_low : lane0_q[1];
+  assign right_operand = right_at_two_q[2] ? lane2_q[1] : sum_high;
 
   fp32_add u_add_middle (
     .clk       (clk),
     .reset     (reset),
-    .in_valid  (valid_q[1] && right_any_q[1]),
-    .a         (merge_middle_q[1] ? left_operand : NEGATIVE_ZERO),
+    .in_valid  (valid_q[2] && right_any_q[2]),
+    .a         (merge_middle_q[2] ? left_operand : NEGATIVE_ZERO),
     .b         (right_operand),
     .out_valid (adder_valid_unused[2]),
     .sum       (sum_middle)
@@ -188,7 +197,7 @@ module segment_tree #(
   logic [31:0] position3_q [2];
 
   always_ff @(posedge clk) begin
-    if (valid_q[1]) begin
+    if (valid_q[2]) begin
       position0_q[0] <= lane0_q[1];
       position1_q[0] <= sum_low;
       position3_q[0] <= sum_high;
@@ -196,7 +205,7 @@ module segment_tree #(
   end
 
   always_ff @(posedge clk) begin
-    if (valid_q[2]) begin
+    if (valid_q[3]) begin
       position0_q[1] <= position0_q[0];
       position1_q[1] <= position1_q[0];
       position3_q[1] <= position3_q[0];
@@ -209,12 +218,12 @@ module segment_tree #(
   assign position[0] = position0_q[1];
   assign position[1] = position1_q[1];
   assign position[2] = sum_middle;
-  assign position[3] = right_at_two_q[3] ? position3_q[1] : sum_middle;
+  assign position[3] = right_at_two_q[4] ? position3_q[1] : sum_middle;
 
   for (genvar i = 0; i < LANES; i++) begin : g_segment_sum
     assign segment_sum[32*i +: 32] = position[i];
   end
 
-  assign out_valid = valid_q[3];
+  assign out_valid = valid_q[4];
 
 endmodule

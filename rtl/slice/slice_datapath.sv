@@ -33,7 +33,7 @@ module slice_datapath
   localparam int TREE_STAGE = LANE_LATENCY;
   localparam int ACCUMULATOR_STAGE = LANE_LATENCY + TREE_LATENCY;
 
-  // Carry each beat's descriptor to the stage that uses it; stage k holds the beat presented k cycles ago
+  // Carry each beat's descriptor to the stages that use it. Stage k holds the beat presented k cycles ago.
   logic [DATAPATH_LATENCY:1] valid_q;
   logic [1:0]                slot_q [ACCUMULATOR_STAGE+1];
   logic                      head_open_q [ACCUMULATOR_STAGE+1];
@@ -128,22 +128,22 @@ module slice_datapath
     end
   end
 
-  // Add the products of each row within the beat
+  // Add the products of each row within the beat, with the tree's controls a cycle ahead
   logic                tree_valid;
   logic [32*LANES-1:0] segment_sum;
 
   segment_tree #(
     .LANES (LANES)
   ) u_tree (
-    .clk          (clk),
-    .reset        (reset),
-    .in_valid     (valid_q[TREE_STAGE]),
-    .lane_in_row  (in_row_q[TREE_STAGE]),
-    .lane_empty   (empty_q[TREE_STAGE]),
-    .lane_end     (end_q[TREE_STAGE]),
-    .lane_product (product),
-    .out_valid    (tree_valid),
-    .segment_sum  (segment_sum)
+    .clk           (clk),
+    .reset         (reset),
+    .control_valid (valid_q[TREE_STAGE-1]),
+    .lane_in_row   (in_row_q[TREE_STAGE-1]),
+    .lane_empty    (empty_q[TREE_STAGE-1]),
+    .lane_end      (end_q[TREE_STAGE-1]),
+    .lane_product  (product),
+    .out_valid     (tree_valid),
+    .segment_sum   (segment_sum)
   );
 
   // Fold open rows into the slot partial sums

@@ -7,7 +7,8 @@ package slice_datapath_pkg;
   localparam int ACCUMULATOR_LATENCY = 3;
   localparam int DATAPATH_LATENCY = LANE_LATENCY + TREE_LATENCY + ACCUMULATOR_LATENCY;
 
-  // Cycles from a beat until its x reads have been captured
-  localparam int XREAD_LATENCY = 3;
+  // Cycles from a beat until an x write may reach its banks. That write lands on the edge that
+  // captures the beat's read data, which the banks' clock-to-output delay keeps apart.
+  localparam int XREAD_LATENCY = 2;
 
 endpackage

@@ -6,7 +6,7 @@ PYTHON ?= python3
 VERILATOR := verilator --binary --timing -j 2 --threads 1 -Wno-fatal
 PLATFORM_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-FP32_RTL := $(ROOT)/rtl/common/fp32_mul.sv $(ROOT)/rtl/common/fp32_add.sv \
+FP32_RTL := $(ROOT)/rtl/common/fp32_mul.sv $(ROOT)/rtl/common/fp32_add.sv $(ROOT)/rtl/common/prefix_adder.sv \
             $(ROOT)/rtl/common/carry_save_adder.sv $(ROOT)/rtl/common/leading_zero_count.sv
 
 DATAPATH_RTL := $(ROOT)/rtl/slice/slice_datapath_pkg.sv $(ROOT)/rtl/slice/slice_datapath.sv \

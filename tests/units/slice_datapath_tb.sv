@@ -226,9 +226,12 @@ module slice_datapath_tb
         lane_value = {LANES{$urandom}};
         lane_column = '1;
       end else if (command == "D") begin
-        // Write the next tile in the first cycle that xread_done allows
-        while (xread_seen < beat_cycle.size()) begin
+        // Write the next tile in the cycle of the last beat's xread_done
+        while (cycle < beat_cycle[beat_cycle.size() - 1] + XREAD_LATENCY) begin
           @(negedge clk);
+        end
+        if (!xread_done) begin
+          fail("no xread_done for the last beat");
         end
       end else begin
         $display("FAIL unknown command %s", command);
