@@ -410,10 +410,17 @@ module slice_row_length #(
     end
   end
 
-  // Report a wait for a bank that one of the slice's own open rows holds, once a wait. A row
-  // started in the last cycle has its bank in the deferred update still.
+  // Report a wait for a bank that one of the slice's own rows holds, once a wait. The rows are
+  // those open in a slot and those that the held beat takes from the window, since a beat that
+  // needs more entries takes every one. A row started in the last cycle has its bank in the
+  // deferred update still.
   always_comb begin
     raise_wait = 1'b0;
+    for (int j = 0; j < LANES; j++) begin
+      if (window_valid_q[j] && ring_bank_q[ring_position(ring_head_q, INDEX_WIDTH'(j))] == wait_bank) begin
+        raise_wait = 1'b1;
+      end
+    end
     for (int s = 0; s < 4; s++) begin
       if (pending_q && pending_new_q && pending_slot_q == 2'(s)) begin
         if (open_q[s] && pending_bank_q == wait_bank) begin
