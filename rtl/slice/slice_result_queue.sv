@@ -26,12 +26,13 @@ module slice_result_queue #(
   localparam int POSITION_WIDTH = $clog2(LANES);
 
   logic [40:0]              storage [DEPTH];
-  logic [POINTER_WIDTH-1:0] tail_q;
+  logic [DEPTH-1:0]         tail_q;
   logic [POINTER_WIDTH-1:0] head_q;
   logic [COUNT_WIDTH-1:0]   count_q;
   logic [ROOM_WIDTH-1:0]    room_q;
 
   logic [40:0]              packed_entry [LANES];
+  logic [LANES-1:0]         packed_valid;
   logic [INDEX_WIDTH-1:0]   arrivals;
   logic                     send;
 
@@ -49,11 +50,19 @@ module slice_result_queue #(
     end
   end
 
-  // Write them behind the tail
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int m = 0; m < LANES; m++) begin
-      if (INDEX_WIDTH'(m) < arrivals) begin
-        storage[wrap(tail_q, INDEX_WIDTH'(m))] <= packed_entry[m];
+      packed_valid[m] = arrivals > INDEX_WIDTH'(m);
+    end
+  end
+
+  // Write them behind the tail, which is one-hot so that each entry's select needs no adder
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < DEPTH; e++) begin
+      for (int m = 0; m < LANES; m++) begin
+        if (tail_q[(e - m + DEPTH) % DEPTH] && packed_valid[m]) begin
+          storage[e] <= packed_entry[m];
+        end
       end
     end
   end
@@ -62,12 +71,12 @@ module slice_result_queue #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      tail_q <= '0;
+      tail_q <= DEPTH'(1);
       head_q <= '0;
       count_q <= '0;
       room_q <= ROOM_WIDTH'(DEPTH);
     end else begin
-      tail_q <= wrap(tail_q, arrivals);
+      tail_q <= rotate(tail_q, arrivals);
       if (send) begin
         head_q <= wrap(head_q, INDEX_WIDTH'(1));
       end
@@ -93,6 +102,17 @@ module slice_result_queue #(
 
   assign room = room_q;
   assign busy = (room_q != ROOM_WIDTH'(DEPTH)) || res_valid;
+
+  function automatic logic [DEPTH-1:0] rotate(input logic [DEPTH-1:0] pointer, input logic [INDEX_WIDTH-1:0] step);
+    logic [DEPTH-1:0] result;
+    result = pointer;
+    for (int k = 0; k < LANES; k++) begin
+      if (INDEX_WIDTH'(k) < step) begin
+        result = {result[DEPTH-2:0], result[DEPTH-1]};
+      end
+    end
+    return result;
+  endfunction
 
   function automatic logic [POINTER_WIDTH-1:0] wrap(input logic [POINTER_WIDTH-1:0] pointer, input logic [INDEX_WIDTH-1:0] step);
     logic [POINTER_WIDTH:0] sum;
