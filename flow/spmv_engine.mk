@@ -11,7 +11,24 @@ ENGINE_ORFS = $(call orfs,$(ENGINE_CONFIG),$(ENGINE_BUILD)) \
 	ENGINE_SLICE_LEF=$(abspath $(ENGINE_SLICE_LEF)) ENGINE_SLICE_LIB=$(abspath $(ENGINE_SLICE_LIB)) \
 	$(if $(ENGINE_RTL_FILES),ENGINE_RTL_FILES='$(abspath $(ENGINE_RTL_FILES))')
 
-.PHONY: engine-synth engine-floorplan engine-place
+.PHONY: engine-synth engine-floorplan engine-place engine-slice-abstract engine-image
+
+# Slice abstract from the slice's newest database, one OpenROAD session a corner
+SLICE_RESULTS ?= build/spmv_slice/results/asap7/spmv_slice/base
+ENGINE_SLICE_SOURCE ?= $(firstword $(wildcard $(addprefix $(SLICE_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
+ENGINE_SLICE_VIEWS = SS:slow TT:typ FF:fast
+engine-slice-abstract:
+	@test -n "$(ENGINE_SLICE_SOURCE)" || { echo "engine: no placed slice database in $(SLICE_RESULTS)"; exit 1; }
+	@mkdir -p $(ENGINE_BUILD)/slice
+	@for view in $(ENGINE_SLICE_VIEWS); do \
+		PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		SLICE_SOURCE=$(ENGINE_SLICE_SOURCE) SLICE_OUT=$(ENGINE_BUILD)/slice \
+		SLICE_CORNER=$${view%%:*} SLICE_VIEW=$${view##*:} \
+		openroad -no_init -no_splash -threads $(ENGINE_THREADS) -exit flow/spmv_engine/slice_abstract.tcl \
+		>$(ENGINE_BUILD)/slice/abstract_$${view##*:}.log 2>&1 \
+		&& grep -h '^slice_abstract:' $(ENGINE_BUILD)/slice/abstract_$${view##*:}.log \
+		|| { tail -n 40 $(ENGINE_BUILD)/slice/abstract_$${view##*:}.log; exit 1; }; \
+	done
 
 # Synthesis
 $(ENGINE_BUILD)/synth.stamp: FORCE
@@ -31,7 +48,7 @@ engine-synth: $(ENGINE_BUILD)/synth.v
 # Stages after synthesis, each an OpenROAD session on the previous database
 ENGINE_THREADS = 4
 ENGINE_REPORTS = $(ENGINE_BUILD)/reports
-ENGINE_SLICE_CONTENT ?=
+ENGINE_SLICE_CONTENT ?= $(shell cat $(ENGINE_BUILD)/slice/content_um2.txt 2>/dev/null)
 ENGINE_FLOW_SDC = flow/spmv_engine/flow.sdc constraints/spmv_engine.func.sdc
 ENGINE_VIEWS = flow/spmv_engine/views.tcl flow/common/rc.tcl $(ENGINE_SLICE_LEF) $(ENGINE_SLICE_LIB)
 engine_stage = @echo "engine: $(1)" && mkdir -p $(ENGINE_REPORTS) && \
@@ -75,3 +92,10 @@ engine-place: $(ENGINE_BUILD)/3_5_detail_place.odb $(ENGINE_REPORTS)/timing_func
 # Placed timing at SS in each mode
 $(ENGINE_REPORTS)/timing_%.txt: $(ENGINE_BUILD)/3_5_detail_place.odb flow/spmv_engine/timing.tcl constraints/spmv_engine.%.sdc
 	$(call engine_stage,timing,$(ENGINE_BUILD)/3_5_detail_place.odb,,$*)
+
+# Picture of the placed engine
+engine-image: $(ENGINE_BUILD)/3_5_detail_place.odb flow/spmv_engine/image.tcl
+	ENGINE_IN=$(ENGINE_BUILD)/3_5_detail_place.odb ENGINE_OUT=$(CURDIR)/runs/spmv_engine_placed.png \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/spmv_engine/image.tcl \
+	>$(ENGINE_REPORTS)/image.log 2>&1 && grep -h '^image:' $(ENGINE_REPORTS)/image.log \
+	|| { tail -n 20 $(ENGINE_REPORTS)/image.log; exit 1; }

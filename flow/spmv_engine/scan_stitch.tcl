@@ -59,11 +59,17 @@ proc first_sync_stage { inst } {
   return 0
 }
 
-# Close the slices' chains: scan_in[i] enters a slice, whose matching scan_out leaves on scan_out[i]
+# Close the slices' chains: scan_in[i] enters a slice, whose matching scan_out leaves on scan_out[i].
+# Each chain passes one top flop next to each port, so the long wire to and from the slice
+# gets a whole cycle, where the port alone would leave it only half.
+proc pin_location { bterm } {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
 set scan_in [port_bits scan_in]
 set scan_out [port_bits scan_out]
 set free_chains {}
-set slice_chains 0
+set slice_chains {}
 foreach in_port $scan_in out_port $scan_out {
   set slice_pin ""
   foreach pin [[$in_port getNet] getITerms] {
@@ -80,10 +86,8 @@ foreach in_port $scan_in out_port $scan_out {
   if { [$out_pin getNet] == "NULL" } {
     $out_pin connect [odb::dbNet_create $block "[$slice getName]_[[$out_pin getMTerm] getName]"]
   }
-  drive_port $out_port [$out_pin getNet]
-  incr slice_chains
+  lappend slice_chains [list $in_port $slice_pin $out_pin $out_port]
 }
-puts "scan_stitch: $slice_chains slice chains closed, [llength $free_chains] chains free for the top"
 
 # Collect the top's scan flops by clock domain
 set domains {}
@@ -98,6 +102,55 @@ if { [dict exists $domains ""] } {
 if { [lsort [dict keys $domains]] != {clk pclk} } {
   error "scan_stitch: unexpected clock domains [dict keys $domains]"
 }
+
+# Take the free clk flop nearest a port
+set tails {}
+set clk_flops [dict get $domains clk]
+set candidates [lmap inst $clk_flops { expr { [first_sync_stage $inst] ? [continue] : $inst } }]
+proc nearest_flop { port } {
+  global tails candidates
+  lassign [pin_location $port] port_x port_y
+  set best ""
+  set best_distance 0
+  foreach inst $candidates {
+    if { [dict exists $tails $inst] } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr { abs($x - $port_x) + abs($y - $port_y) }]
+    if { $best == "" || $distance < $best_distance } {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  dict set tails $best 1
+  return $best
+}
+
+# Return a flop's QN net, adding one if QN is open
+proc qn_net { inst } {
+  set net [[$inst findITerm QN] getNet]
+  if { $net == "NULL" } {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_qn"]
+    [$inst findITerm QN] connect $net
+  }
+  return $net
+}
+
+# Put one flop between each slice chain and each of its ports
+foreach entry $slice_chains {
+  lassign $entry in_port in_pin out_pin out_port
+  set head [nearest_flop $in_port]
+  [$head findITerm SI] connect [$in_port getNet]
+  $in_pin disconnect
+  $in_pin connect [qn_net $head]
+  set tail [nearest_flop $out_port]
+  [$tail findITerm SI] connect [$out_pin getNet]
+  drive_port $out_port [qn_net $tail]
+}
+dict set domains clk [lmap inst $clk_flops { expr { [dict exists $tails $inst] ? [continue] : $inst } }]
+puts "scan_stitch: [llength $slice_chains] slice chains closed through top flops at their ports,\
+  [llength $free_chains] chains free for the top"
 
 # Give the pclk flops the last free chain and share the others among the clk flops
 set plan [list pclk [lrange $free_chains end end] clk [lrange $free_chains 0 end-1]]

@@ -10,9 +10,9 @@ report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -di
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 check_setup -verbose >> $report
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
-set tns [sta::total_negative_slack_cmd max]
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set figures [open $::env(ENGINE_REPORTS)/timing_$mode.txt w]
 puts $figures "setup_wns_ps [format %.1f [expr { min(0, $setup) }]]"
 puts $figures "setup_worst_slack_ps [format %.1f $setup]"
