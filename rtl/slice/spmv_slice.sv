@@ -44,7 +44,9 @@ module spmv_slice
   localparam int INGRESS_DEPTH = QUEUE_SLACK + 2;
   localparam int LENGTH_DEPTH = QUEUE_SLACK + READY_LATENCY + 4;
 
-  // The result queue holds every result in flight, so it covers the datapath latency
+  // The result queue reserves room for every result in flight. A reservation lasts the
+  // datapath latency plus three cycles (descriptor, queue write, send), so this depth keeps
+  // one row end a cycle flowing with three entries to spare.
   localparam int RESULT_DEPTH = DATAPATH_LATENCY + 6;
   localparam int ROOM_WIDTH = $clog2(RESULT_DEPTH + 1);
   localparam int INDEX_WIDTH = $clog2(LANES + 1);
