@@ -423,6 +423,7 @@ module spmv_engine_tb;
     bring_up();
     write_register(IRQ_ENABLE, 32'h3);
     enable_engine();
+    y_check.start();
     wait_clk(100);
 
     // Hold every port still for the idle window

@@ -109,7 +109,7 @@ module y_sink #(
 
   always @(posedge clk) begin
     bit moved;
-    moved = y_tvalid && y_tready;
+    moved = y_tvalid && y_tready && start_seen > 0;
 
     // Hold data and last while a beat waits
     if (rst_n && pending) begin
@@ -155,8 +155,10 @@ module y_sink #(
       beat_in_block <= 0;
     end
 
-    // Drive y_tready for the next cycle
-    case (ready_pattern)
+    // Drive y_tready for the next cycle, low until the first case so that no power-up state is taken
+    if (start_token == 0)
+      y_tready <= 1'b0;
+    else case (ready_pattern)
       HELD_LOW: y_tready <= 1'b0;
       RANDOM_STRETCHES: begin
         random_state <= next_random(random_state);
