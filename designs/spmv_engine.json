@@ -9,6 +9,7 @@
     "rtl/common/y_bank.sv",
     "rtl/common/leading_zero_count.sv",
     "rtl/common/carry_save_adder.sv",
+    "rtl/common/prefix_adder.sv",
     "rtl/common/fp32_mul.sv",
     "rtl/common/fp32_add.sv",
     "rtl/slice/lane.sv",
@@ -36,25 +37,80 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "spmv_engine_tb",
-    "files": ["tb/stream_source.sv", "tb/y_sink.sv", "tb/apb_master.sv", "tb/port_monitor.sv", "tb/spmv_engine_tb.sv"],
+    "files": [
+      "tb/stream_source.sv",
+      "tb/y_sink.sv",
+      "tb/apb_master.sv",
+      "tb/port_monitor.sv",
+      "tb/spmv_engine_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=idle", "+test=duty40", "+test=reset_core", "+test=reset_apb", "+test=apb",
-                 "+test=short", "+test=backpressure", "+test=reload", "+test=review", "+test=disable"]
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=duty40",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=apb",
+      "+test=short",
+      "+test=backpressure",
+      "+test=reload",
+      "+test=review",
+      "+test=disable"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/engine.py",
-  "macros": ["spmv_slice", "fakeram7_256x32", "fakeram_256x128"],
+  "macros": [
+    "spmv_slice",
+    "fakeram7_256x32",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/spmv_engine/config.mk", "sdc": ["constraints/spmv_engine.func.sdc", "constraints/spmv_engine.shift.sdc"]},
-  "goal": {"figure": "bench_nz_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Dickov et al., Row-interleaved streaming data flow implementation of Sparse Matrix Vector Multiplication in FPGA, section 3.2"]}
+  "flow": {
+    "config": "flow/spmv_engine/config.mk",
+    "sdc": [
+      "constraints/spmv_engine.func.sdc",
+      "constraints/spmv_engine.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_nz_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Dickov et al., Row-interleaved streaming data flow implementation of Sparse Matrix Vector Multiplication in FPGA, section 3.2"
+    ]
+  }
 }

@@ -3,12 +3,10 @@
   "files": [
     "rtl/slice/slice_datapath_pkg.sv",
     "rtl/common/clock_gate.sv",
-    "rtl/common/sync_bit.sv",
-    "rtl/common/reset_sync.sv",
     "rtl/common/x_bank.sv",
-    "rtl/common/y_bank.sv",
     "rtl/common/leading_zero_count.sv",
     "rtl/common/carry_save_adder.sv",
+    "rtl/common/prefix_adder.sv",
     "rtl/common/fp32_mul.sv",
     "rtl/common/fp32_add.sv",
     "rtl/slice/lane.sv",
@@ -37,6 +35,9 @@
   "bench": {
     "top": "spmv_engine_tb",
     "files": [
+      "rtl/common/y_bank.sv",
+      "rtl/common/sync_bit.sv",
+      "rtl/common/reset_sync.sv",
       "rtl/engine/engine_fifo.sv",
       "rtl/engine/engine_reset.sv",
       "rtl/engine/engine_clock.sv",
