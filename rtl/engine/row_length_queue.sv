@@ -109,6 +109,7 @@ module row_length_queue #(
   // Hold a block's end until the y collector has room for its count
   assign block_end = (chosen_row && chosen_last) || chosen_empty;
   assign room = !block_end || blocks_q != $clog2(BLOCKS+1)'(BLOCKS);
+
   // Send one entry a cycle while the slice's ready is up; the slice takes every entry
   // that it sees valid, and its ready leaves room for the entries still on the way.
   assign load = head_valid && rl_ready && room;

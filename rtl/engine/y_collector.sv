@@ -50,6 +50,8 @@ module y_collector #(
   logic [SLICES-1:0][31:0]       buffer_head;
   logic                          tvalid_q;
   logic                          tlast_q;
+  logic                          tbank_q;
+  logic                          last_left;
   logic [127:0]                  tdata_q;
   logic [1:0]                    bank_free_q;
   logic                          sent_q;
@@ -230,7 +232,7 @@ module y_collector #(
   // Send a beat once every slice has its word
   assign assemble = (&buffered) && (!tvalid_q || y_tready);
   assign last_beat = info_valid_q && beat_q + 9'd1 == info_beats_q;
-  assign complete_empty = info_valid_q && info_beats_q == '0;
+  assign complete_empty = info_valid_q && info_beats_q == '0 && !tvalid_q;
   assign complete = (assemble && last_beat) || complete_empty;
 
   always_ff @(posedge clk) begin
@@ -259,6 +261,12 @@ module y_collector #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (assemble) begin
+      tbank_q <= drain_bank_q;
+    end
+  end
+
   for (genvar s = 0; s < SLICES; s++) begin : g_word
     always_ff @(posedge clk) begin
       if (assemble) begin
@@ -271,7 +279,11 @@ module y_collector #(
   assign y_tlast = tlast_q;
   assign y_tdata = tdata_q;
 
-  // Free the bank once its last beat is on the port, and move to the next block
+  // Move to the next block once the last beat is read, and free the bank once that beat
+  // has left the port. A block without beats frees its bank when the port is empty, so
+  // that the pulses keep the order of the blocks.
+  assign last_left = tvalid_q && y_tready && tlast_q;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       drain_bank_q <= 1'b0;
@@ -281,7 +293,8 @@ module y_collector #(
       if (complete) begin
         drain_bank_q <= !drain_bank_q;
       end
-      bank_free_q <= {complete && drain_bank_q, complete && !drain_bank_q};
+      bank_free_q[0] <= (last_left && !tbank_q) || (complete_empty && !drain_bank_q);
+      bank_free_q[1] <= (last_left && tbank_q) || (complete_empty && drain_bank_q);
       sent_q <= tvalid_q && y_tready;
     end
   end
