@@ -36,7 +36,7 @@ $(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_BUILD)/floorplan.stamp
 slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
 
 # Placement: global placement, scan stitching, repair and detailed placement
-SLICE_PLACE_SCRIPTS = flow/common/scan_stitch.tcl flow/common/rc.tcl flow/common/placed_timing.tcl
+SLICE_PLACE_SCRIPTS = flow/common/scan_stitch.tcl flow/common/rc.tcl
 
 $(SLICE_BUILD)/place.stamp: $(SLICE_RESULTS)/2_floorplan.odb FORCE
 	@$(FLOW_STAMP) $@ --files $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_RESULTS)/2_floorplan.sdc \
@@ -44,9 +44,20 @@ $(SLICE_BUILD)/place.stamp: $(SLICE_RESULTS)/2_floorplan.odb FORCE
 
 $(SLICE_RESULTS)/3_place.odb: $(SLICE_BUILD)/place.stamp
 	$(SLICE_ORFS) do-place
-	$(SLICE_ORFS) run RUN_SCRIPT=$(abspath flow/common/placed_timing.tcl) RUN_LOG_NAME_STEM=3_6_timing
 
 slice-place: $(SLICE_RESULTS)/3_place.odb
+
+# Placed timing at the slow corner in the functional mode
+$(SLICE_BUILD)/timing.stamp: $(SLICE_RESULTS)/3_place.odb FORCE
+	@$(FLOW_STAMP) $@ --files $(SLICE_RESULTS)/3_place.odb constraints/spmv_slice.func.sdc \
+		flow/common/placed_timing.tcl
+
+$(SLICE_BUILD)/timing_ss.txt: $(SLICE_BUILD)/timing.stamp
+	$(SLICE_ORFS) run RUN_SCRIPT=$(abspath flow/common/placed_timing.tcl) RUN_LOG_NAME_STEM=3_6_timing
+	cp $(SLICE_BUILD)/reports/asap7/spmv_slice/base/3_timing_ss.txt $@
+
+slice-timing: $(SLICE_BUILD)/timing_ss.txt
+	@cat $<
 
 # Floorplan and scan check of the placed slice
 SLICE_CHECK = openroad -python -no_splash -exit scripts/check_floorplan.py

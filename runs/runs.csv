@@ -2,3 +2,5 @@ stage,WNS,TNS,hold,overflow,DRC count,area
 engine synthesis (first),,,,,,2021.6
 engine placement before legalization (func SS),2.9,0.0,18.1,0.0996,,
 engine placement before legalization (shift SS),-962.4,-4679.9,40.5,0.0996,,
+slice synthesis (first),,,,,,6888.4
+"slice detailed placement (func SS, ideal clock)",86.3,0.0,11.3,0.0991,,7364.1

@@ -13,8 +13,7 @@ set report $::env(REPORTS_DIR)/3_timing_ss.rpt
 set wns [sta::worst_slack -max]
 set tns [sta::total_negative_slack -max]
 set hold [sta::worst_slack -min]
-set summary [format "corner %s wns %.1f ps tns %.1f ps hold %.1f ps" \
-  $::env(CORNER) [sta::time_sta_ui $wns] [sta::time_sta_ui $tns] [sta::time_sta_ui $hold]]
+set summary [format "corner %s wns %.1f ps tns %.1f ps hold %.1f ps" $::env(CORNER) $wns $tns $hold]
 puts $summary
 
 # Write the worst paths

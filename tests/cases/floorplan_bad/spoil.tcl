@@ -4,7 +4,10 @@ set block [ord::get_db_block]
 
 # Turn the first RAM of the row to R0, so its pins face away from the channel
 set rams [lsort -dictionary [lmap inst [$block getInsts] { expr { [[$inst getMaster] isBlock] ? [$inst getName] : [continue] } }]]
-[$block findInst [lindex $rams 0]] setOrient R0
+set ram [$block findInst [lindex $rams 0]]
+$ram setPlacementStatus PLACED
+$ram setOrient R0
+$ram setPlacementStatus FIRM
 
 # Move the nz_valid pin to the south edge
 set pin [lindex [[$block findBTerm nz_valid] getBPins] 0]
