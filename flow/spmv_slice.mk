@@ -5,7 +5,8 @@ SLICE_BUILD ?= build/spmv_slice
 SLICE_CONFIG = flow/spmv_slice/config.mk
 SLICE_RESULTS = $(SLICE_BUILD)/results/asap7/spmv_slice/base
 SLICE_ORFS = $(call orfs,$(SLICE_CONFIG),$(SLICE_BUILD)) $(if $(SLICE_RTL_FILES),SLICE_RTL_FILES='$(SLICE_RTL_FILES)')
-SLICE_RTL = $(or $(SLICE_RTL_FILES),$(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv)))
+SLICE_RTL = $(or $(SLICE_RTL_FILES),$(shell python3 -c \
+	'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/spmv_slice.json))
 
 .PHONY: slice-synth slice-floorplan slice-place slice-timing slice-check slice-check-bad slice-image
 

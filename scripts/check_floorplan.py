@@ -1,5 +1,6 @@
 # Floorplan and scan check of a placed level
 # Run as: openroad -python -no_splash -exit scripts/check_floorplan.py DATABASE SETTINGS [SETTINGS ...]
+import os
 import re
 import sys
 
@@ -41,6 +42,8 @@ for key in needed:
 print(f"check_floorplan: settings read from {' '.join(sys.argv[2:])}")
 
 # Read the database
+if not os.path.isfile(sys.argv[1]):
+    fail(f"cannot read {sys.argv[1]}")
 database = odb.dbDatabase.create()
 try:
     database = odb.read_db(database, sys.argv[1])

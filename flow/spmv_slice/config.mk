@@ -5,8 +5,9 @@ export DESIGN_NAME = spmv_slice
 export DESIGN_NICKNAME = spmv_slice
 
 # Design sources
-SLICE_RTL_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv)) \
-                   $(sort $(wildcard $(PROJECT_DIR)/rtl/slice/*.sv))
+SLICE_RTL_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+  $(PROJECT_DIR)/designs/spmv_slice.json))
 export VERILOG_FILES = $(SLICE_RTL_FILES)
 export SLICE_LANES = 4
 export VERILOG_TOP_PARAMS = LANES $(SLICE_LANES) SCAN_CHAINS 8
