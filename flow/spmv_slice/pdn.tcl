@@ -17,10 +17,8 @@ add_pdn_stripe -grid slice -layer M5 -width $::env(SLICE_STRAP_WIDTH) \
 add_pdn_connect -grid slice -layers {M1 M2}
 add_pdn_connect -grid slice -layers {M2 M5}
 
-# Reach the x RAMs' M4 supply pins with M5 straps across each RAM
+# Reach the x RAMs' M4 supply pins from the slice's M5 straps, which run on
+# across the RAMs. Straps of the RAMs' own would float apart from the slice grid.
 define_pdn_grid -name rams -macro -cells fakeram_256x128 -voltage_domains CORE \
-  -halo {0.54 0.54 0.54 0.54} -grid_over_boundary
-add_pdn_stripe -grid rams -layer M5 -width $::env(SLICE_STRAP_WIDTH) \
-  -spacing $::env(SLICE_STRAP_SPACING) -pitch $::env(SLICE_STRAP_PITCH) \
-  -offset $::env(SLICE_STRAP_OFFSET)
+  -halo {0.54 0.54 0.54 0.54}
 add_pdn_connect -grid rams -layers {M4 M5}
