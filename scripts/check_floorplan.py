@@ -98,6 +98,35 @@ for ram in rams:
         miss(f"{ram.getName()} keep-out holds {len(rows)} rows and {len(cells)} cells")
 print(f"  {len(rams)} macros, halo {halo_x / micron} x {halo_y / micron} um")
 
+# Macro supplies: vias down to each RAM's M4 supply pins, on M5 straps that run on
+# past the RAM into the cell rows, so that the RAM hangs on the level's grid
+print("macro supplies")
+for net_name in ("VDD", "VSS"):
+    net = block.findNet(net_name)
+    if net is None:
+        miss(f"the level has no {net_name} net")
+        continue
+    vias = []
+    straps = []
+    for swire in net.getSWires():
+        for shape in swire.getWires():
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getBlockVia()
+                if via.getBottomLayer().getName() == "M4":
+                    vias.append(((shape.xMin() + shape.xMax()) // 2, (shape.yMin() + shape.yMax()) // 2))
+            elif shape.getTechLayer().getName() == "M5":
+                straps.append(shape)
+    for ram in rams:
+        box = ram.getBBox()
+        joined = [strap for strap in straps
+                  if strap.yMax() > box.yMax() + 2 * micron
+                  and any(box.xMin() <= x <= box.xMax() and box.yMin() <= y <= box.yMax()
+                          and strap.xMin() <= x <= strap.xMax() and strap.yMin() <= y <= strap.yMax()
+                          for x, y in vias)]
+        if not joined:
+            miss(f"{ram.getName()} has no {net_name} strap from the grid down to its M4 supply pins")
+print(f"  {len(rams)} macros checked on VDD and VSS")
+
 # Pin sides and layers
 print("pins")
 side = settings["PIN_SIDE"]
