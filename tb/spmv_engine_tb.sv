@@ -38,6 +38,7 @@ module spmv_engine_tb;
   logic pclk = 1'b0;
   logic rst_n = 1'b0;
   logic presetn = 1'b0;
+  logic test_mode = 1'b0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -109,7 +110,7 @@ module spmv_engine_tb;
     .pslverr   (pslverr),
     .irq       (irq),
     .scan_en   (1'b0),
-    .test_mode (1'b0),
+    .test_mode (test_mode),
     .scan_in   ('0),
     .scan_out  ()
   );
@@ -246,6 +247,10 @@ module spmv_engine_tb;
 
   // Wait until the bridge reports a core reset seen and the core out of reset, then clear the notice
   task automatic take_core_reset_notice();
+    take_notice(1'b1);
+  endtask
+
+  task automatic take_notice(input bit settle);
     logic [31:0] value;
     for (int i = 0; i < 100; i++) begin
       read_register(BRIDGE, value);
@@ -256,7 +261,11 @@ module spmv_engine_tb;
                        value));
     end
     write_register(BRIDGE, 32'h1);
-    expect_register(BRIDGE, 32'h0, "BRIDGE after clearing CORE_RESET");
+    if (settle) begin
+      expect_register(BRIDGE, 32'h0, "BRIDGE after clearing CORE_RESET");
+      wait_pclk(30);
+      expect_register(BRIDGE, 32'h0, "BRIDGE 30 pclk cycles after clearing CORE_RESET with no core reset since");
+    end
   endtask
 
   // Test cases
@@ -565,6 +574,21 @@ module spmv_engine_tb;
     take_core_reset_notice();
     expect_register(PARAMS, {24'h0, 4'(SLICES), 4'(LANES)}, "PARAMS after a 3 ns core reset");
 
+    // Second reset while the bridge still acknowledges the first notice
+    for (int delay = 0; delay < 4; delay++) begin
+      begin_phase($sformatf("reset_core: 3 ns core reset %0d pclk cycles after clearing the last notice", delay));
+      rst_n = 1'b0;
+      #3.0;
+      rst_n = 1'b1;
+      take_notice(1'b0);
+      wait_pclk(delay);
+      rst_n = 1'b0;
+      #3.0;
+      rst_n = 1'b1;
+      take_core_reset_notice();
+    end
+    clear_totals();
+
     // Reset while idle, then an access and a beat in the first cycle after it
     begin_phase("reset_core: core reset while idle, access and beats in the first cycle after it");
     enable_engine();
@@ -699,6 +723,47 @@ module spmv_engine_tb;
       end
     end
     fail({case_name, ": no padding after the last row in the last beat"});
+  endtask
+
+  // Put a code into an unused row-length field at or after a beat
+  task automatic replace_unused_field(input int from_beat, input logic [15:0] code);
+    for (int beat = from_beat; beat < counts[2]; beat++)
+      for (int field = 0; field < 8; field++)
+        if (rl_source.beats[beat][16*field +: 16] == 16'h8000) begin
+          rl_source.beats[beat][16*field +: 16] = code;
+          $display("[%t] row-length beat %0d field %0d: unused becomes 0x%04h", $realtime, beat, field, code);
+          return;
+        end
+    fail({case_name, ": no unused row-length field"});
+  endtask
+
+  // Add a row of one nonzero after some slice's last entry of the pass
+  task automatic add_row_after_last();
+    bit [SLICES-1:0] seen;
+    seen = '0;
+    for (int beat = counts[2] - 1; beat >= 0; beat--)
+      for (int field = 7; field >= 0; field--) begin
+        logic [15:0] code;
+        code = rl_source.beats[beat][16*field +: 16];
+        if (code == 16'h8000 && !seen[field / 2]) begin
+          rl_source.beats[beat][16*field +: 16] = 16'h0001;
+          $display("[%t] row-length beat %0d field %0d: unused becomes a row of one nonzero", $realtime, beat, field);
+          return;
+        end
+        if (code != 16'h8000)
+          seen[field / 2] = 1'b1;
+      end
+    fail({case_name, ": no unused field after a slice's last entry"});
+  endtask
+
+  task automatic wait_for_passes(input int passes, input string reason);
+    logic [31:0] value;
+    for (int i = 0; i < 200; i++) begin
+      read_register(PASS_COUNT, value);
+      if (value == passes)
+        return;
+    end
+    fail($sformatf("PASS_COUNT reads %0d after %s, expected %0d", value, reason, passes));
   endtask
 
   // Clear an engine stopped by a broken stream
@@ -946,30 +1011,46 @@ module spmv_engine_tb;
     run_case("short", BACK_TO_BACK, BACK_TO_BACK, BACK_TO_BACK);
 
     // Broken streams that must raise ORDER
-    begin_phase("apb: ORDER from a malformed row-length field");
+    begin_phase("apb: ORDER from malformed row-length codes in unused fields, y checked");
     load_case("dr2");
-    rl_source.beats[0][15:0] = 16'h8002;
-    y_check.skip_check();
+    replace_unused_field(0, 16'h8002);
+    replace_unused_field(counts[2] / 2, 16'h0801);
     start_case(BACK_TO_BACK, BACK_TO_BACK, BACK_TO_BACK);
-    wait_for_error(32'h2, "a malformed row-length field");
+    finish_case(1'b0);
+    expect_register(ERROR, 32'h2, "ERROR after malformed row-length codes");
+    expect_register(PASS_COUNT, total_passes[31:0], "PASS_COUNT after malformed row-length codes");
+    expect_register(NZ_COUNT, total_lanes[31:0], "NZ_COUNT after malformed row-length codes");
+    expect_register(Y_COUNT, total_y[31:0], "Y_COUNT after malformed row-length codes");
     recover_with_core_reset();
     enable_engine();
 
-    begin_phase("apb: ORDER from a nonzero lane after the end of the pass");
+    begin_phase("apb: ORDER from a nonzero lane after the end of the pass, taken as padding, y checked");
     load_case("dr2");
     unpad_after_last_row();
-    y_check.skip_check();
     start_case(BACK_TO_BACK, BACK_TO_BACK, BACK_TO_BACK);
-    wait_for_error(32'h2, "a nonzero lane after the last row");
+    finish_case(1'b0);
+    expect_register(ERROR, 32'h2, "ERROR after a nonzero lane after the last row");
+    expect_register(PASS_COUNT, total_passes[31:0], "PASS_COUNT after a nonzero lane after the last row");
     recover_with_core_reset();
     enable_engine();
 
-    begin_phase("apb: ORDER from a row still open at the end of the pass");
+    begin_phase("apb: ORDER from a row still open at the end of the pass, the pass still ends");
     load_case("dr2");
     lengthen_last_row();
     y_check.skip_check();
     start_case(BACK_TO_BACK, BACK_TO_BACK, BACK_TO_BACK);
     wait_for_error(32'h2, "a row longer than its nonzeros");
+    wait_for_passes(1, "a row longer than its nonzeros");
+    recover_with_core_reset();
+    enable_engine();
+
+    begin_phase("apb: ORDER from a row entry in place of the end of the pass, the pass still ends");
+    load_case("short");
+    add_row_after_last();
+    y_check.skip_check();
+    start_case(BACK_TO_BACK, BACK_TO_BACK, BACK_TO_BACK);
+    wait_for_error(32'h2, "a row entry in place of the end of the pass");
+    wait_for_passes(1, "a row entry in place of the end of the pass");
     recover_with_core_reset();
     enable_engine();
 
@@ -985,6 +1066,21 @@ module spmv_engine_tb;
     run_case("short", BACK_TO_BACK, BACK_TO_BACK, BACK_TO_BACK);
     begin_phase("short: banded matrix with an empty block, then an empty pass");
     run_case("banded", BACK_TO_BACK, BACK_TO_BACK, BACK_TO_BACK);
+
+    // Reset synchronizers bypassed, as in scan test
+    begin_phase("short: test_mode high, both resets applied at the pins, short case again");
+    test_mode = 1'b1;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #40.3;
+    presetn = 1'b1;
+    #6.1;
+    rst_n = 1'b1;
+    monitor.clear_passes();
+    clear_totals();
+    bring_up();
+    enable_engine();
+    run_case("short", BACK_TO_BACK, BACK_TO_BACK, BACK_TO_BACK);
   endtask
 
   task automatic test_backpressure();
@@ -998,9 +1094,10 @@ module spmv_engine_tb;
     run_case("dr1", BACK_TO_BACK, BACK_TO_BACK, BACK_TO_BACK);
     begin_phase("backpressure: long rows, random gaps on every inbound stream and random y_tready");
     run_case("long", RANDOM_GAPS, RANDOM_GAPS, RANDOM_GAPS);
-    begin_phase("backpressure: short rows with one row-length beat in eight cycles");
-    y_check.set_ready(ALWAYS_READY);
+    begin_phase("backpressure: short rows and small blocks, one row-length beat in eight cycles, random y_tready");
     run_case("short", BACK_TO_BACK, RANDOM_GAPS, ONE_IN_EIGHT);
+    begin_phase("backpressure: banded matrix and an empty pass, random y_tready");
+    run_case("banded", BACK_TO_BACK, BACK_TO_BACK, BACK_TO_BACK);
   endtask
 
   task automatic test_reload();
@@ -1020,6 +1117,30 @@ module spmv_engine_tb;
     finish_case(1'b1);
   endtask
 
+  // Give every nonzero and every x word one value, so that every row of the case has one expected result
+  task automatic set_uniform_values(input logic [31:0] value, input logic [31:0] x_word, input logic [31:0] y_word);
+    for (int beat = 0; beat < counts[1]; beat++)
+      for (int lane = 0; lane < NZ_LANES; lane++)
+        if (!nz_source.beats[beat][48*lane + 47])
+          nz_source.beats[beat][48*lane +: 32] = value;
+    for (int beat = 0; beat < counts[0]; beat++)
+      for (int word = 0; word < 8; word++)
+        x_source.beats[beat][32*word +: 32] = x_word;
+    for (int beat = 0; beat < counts[3]; beat++)
+      for (int word = 0; word < 4; word++)
+        y_check.expected[beat][32*word +: 32] = y_word;
+  endtask
+
+  task automatic run_uniform_case(input string name, input logic [31:0] value, input logic [31:0] x_word,
+                                  input logic [31:0] y_word);
+    load_case(name);
+    if (case_empty_rows != 0)
+      fail({name, ": uniform values need a case without empty rows"});
+    set_uniform_values(value, x_word, y_word);
+    start_case(BACK_TO_BACK, BACK_TO_BACK, BACK_TO_BACK);
+    finish_case(1'b1);
+  endtask
+
   task automatic test_review();
     begin_phase("review: bring-up");
     bring_up();
@@ -1029,6 +1150,20 @@ module spmv_engine_tb;
     begin_phase("review: rows of exactly four nonzeros");
     run_case("rows4", BACK_TO_BACK, BACK_TO_BACK, BACK_TO_BACK);
     $display("FIGURE nz_per_cycle_rows4 %0.3f", nz_per_cycle());
+
+    // Special values with one result for every row
+    begin_phase("review: products at 2^254 round to infinity");
+    run_uniform_case("rows4", 32'h7F00_0000, 32'h7F00_0000, 32'h7F80_0000);
+    begin_phase("review: products at 2^-127 flush to +0.0");
+    run_uniform_case("rows4", 32'h2000_0000, 32'h1F80_0000, 32'h0000_0000);
+    begin_phase("review: a negative subnormal x flushes to -0.0, and sums of -0.0 stay -0.0");
+    run_uniform_case("rows4", 32'h7E80_0000, 32'h8040_0000, 32'h8000_0000);
+    begin_phase("review: infinity times zero gives the quiet NaN");
+    run_uniform_case("rows4", 32'hFF80_0000, 32'h0000_0000, 32'h7FC0_0000);
+    begin_phase("review: a NaN nonzero gives the quiet NaN");
+    run_uniform_case("rows4", 32'hFFC1_2345, 32'h3F80_0000, 32'h7FC0_0000);
+    begin_phase("review: rows of 2^-126 sum without loss");
+    run_uniform_case("rows4", 32'h0080_0000, 32'h3F80_0000, 32'h0180_0000);
   endtask
 
   task automatic test_disable();
