@@ -4,3 +4,4 @@ engine placement before legalization (func SS),2.9,0.0,18.1,0.0996,,
 engine placement before legalization (shift SS),-962.4,-4679.9,40.5,0.0996,,
 slice synthesis (first),,,,,,6888.4
 "slice detailed placement (func SS, ideal clock)",86.3,0.0,11.3,0.0991,,7364.1
+"slice detailed placement, second (func SS, ideal clock)",130.1,0.0,11.3,0.0994,,7370.1

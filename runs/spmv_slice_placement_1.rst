@@ -78,8 +78,45 @@ Faults met on the way
 - ORFS's IO placement step ran ``place_pins`` after the floorplan, since
   ``FOOTPRINT_TCL`` is cleared outside its stage. It found no pin unplaced
   (``PPL-0002 Number of I/O 0``), so the north pin order stood.
+- The first grid gave each RAM M5 straps of its own, which joined nothing:
+  ``check_power_grid`` reported ``PSM-0039 Unconnected instance
+  .../u_ram/VDD`` for all eight. The RAM grid now only connects M4 to the
+  slice's straps, which run across the RAMs, and the floorplan check misses a
+  RAM whose supply vias sit on no strap of the slice grid.
 - OpenROAD's ``save_image`` fails here (``GUI-0078 Failed to write image``),
   so the picture is drawn from the database by ``flow/common/layout_image.py``.
+
+Second run
+----------
+
+A second run from scratch took the RTL of commit 7027590 (with the working
+tree's row-length unit) through the same stages with the corrected grid below.
+A following ``make slice-place`` found every stamp unchanged and reran nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run
+     - Second run
+   * - Cells after synthesis
+     - 52,783
+     - 52,716
+   * - Cells placed
+     - 52,935
+     - 53,064
+   * - SLVT share, synthesis and placed
+     - 36.3%, 30.2%
+     - 36.9%, 30.7%
+   * - Core (um)
+     - 174.85 x 206.55
+     - 174.85 x 206.82
+   * - WNS, TNS, hold at SS (ps)
+     - +86.3, 0, +11.3
+     - +130.1, 0, +11.3
+
+The worst path is still the row-length unit to the result queue's ``room``
+count. The picture above is of the second run.
 
 Not checked
 -----------
