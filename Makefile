@@ -28,7 +28,24 @@ check-function:
 	$(SIGNOFF) run signoff/spmv_slice.toml --only lock,design,bench --out build/signoff/ci_slice_function
 	$(SIGNOFF) run signoff/spmv_engine.toml --only lock,design,bench,mutants --out build/signoff/ci_engine_function
 
-check: model-test check-function check-early check-floorplan
+# placement gate: legal cells and macros, every supply pin on a net, one grid a supply
+check-place: $(SLICE_RESULTS)/3_place.odb
+	DATABASE=$(SLICE_RESULTS)/3_place.odb openroad -no_splash -exit flow/ci/place_checks.tcl
+
+check-place-bad: $(SLICE_RESULTS)/3_place.odb
+	mkdir -p build/ci
+	DATABASE=$(SLICE_RESULTS)/3_place.odb BAD_DATABASE=build/ci/place_bad.odb \
+		openroad -no_splash -exit tests/cases/place_checks_bad/make_bad.tcl
+	! DATABASE=build/ci/place_bad.odb openroad -no_splash -exit flow/ci/place_checks.tcl
+
+# early sign-off: the slice's placed database, the engine's synthesized netlist
+check-early: $(SLICE_RESULTS)/3_place.odb $(ENGINE_BUILD)/synth.v
+	$(SIGNOFF) run signoff/spmv_slice.toml --early $(SLICE_RESULTS)/3_place.odb --out build/signoff/ci_slice_early
+	$(SIGNOFF) run signoff/spmv_engine.toml --early $(ENGINE_BUILD)/synth.v --out build/signoff/ci_engine_early
+
+check-floorplan: slice-check check-place
+
+check: model-test check-function check-floorplan check-early
 
 clean:
 	rm -rf build/*
