@@ -1,5 +1,5 @@
 # Clock-gating share of each level
-# Run as: openroad -python -no_splash -exit scripts/check_clock_gating.py SLICE_DATABASE ENGINE_DATABASE
+# Run as: openroad -python -no_splash -exit scripts/check_clock_gating.py SLICE_DATABASE [ENGINE_DATABASE]
 import os
 import re
 import sys
@@ -116,8 +116,8 @@ def behind(flops, gate):
     return sum(1 for path in flops.values() if gate in path)
 
 
-if len(sys.argv) != 3:
-    fail(CHECK, "usage: check_clock_gating.py SLICE_DATABASE ENGINE_DATABASE")
+if len(sys.argv) not in (2, 3):
+    fail(CHECK, "usage: check_clock_gating.py SLICE_DATABASE [ENGINE_DATABASE]")
 misses = []
 
 # Trace the slice's clock network
@@ -152,38 +152,42 @@ for lane, gates in sorted(lanes.items()):
         if count == 0 or enable_is_constant(gate):
             misses.append(f"lane {lane} gate {gate.getName()} gates nothing")
 
-# Trace the engine top, whose slices count with the slice's own figures
-engine_block = read_block(CHECK, sys.argv[2], "spmv_engine")
-top_flops, slices, engine_gates = survey(engine_block, "spmv_engine top")
-share("spmv_engine top", top_flops, misses, judged=False)
-if len(slices) != SLICES:
-    misses.append(f"spmv_engine holds {len(slices)} slices, expected {SLICES}")
-named = [gate for gate in engine_gates if ENGINE_GATE.search(hierarchy_name(gate))]
-if len(named) != 1:
-    misses.append(f"spmv_engine has {len(named)} engine-level gates (u_engine_gate), expected 1")
-total = len(top_flops)
-gated = sum(1 for path in top_flops.values() if live_gates(path))
-for name, path in sorted(slices.items()):
-    if path is None:
-        fail(CHECK, f"the clock of slice {name} reaches no port")
-    under_engine = any(gate in path for gate in named)
-    print(f"  {name}: clock {'behind' if under_engine else 'not behind'} the engine gate")
-    if not under_engine:
-        misses.append(f"slice {name} is not behind the engine gate")
-    total += len(slice_flops)
-    gated += len(slice_flops) if live_gates(path) else slice_gated
-for gate in named:
-    print(f"  engine gate {gate.getName()}: {behind(top_flops, gate)} top flops and "
-          f"{sum(1 for path in slices.values() if path and gate in path)} slices behind it")
-percent = 100.0 * gated / total
-print(f"  spmv_engine with {len(slices)} slices: {gated} of {total} flops behind a clock gate, {percent:.1f}% "
-      f"(limit {LIMIT:.0f}%)")
-if percent < LIMIT:
-    misses.append(f"spmv_engine: {percent:.1f}% of flops behind a clock gate, below {LIMIT:.0f}%")
+# The engine is judged only when its database is given, as the make target always does
+if len(sys.argv) == 2:
+    print(f"{CHECK}: no engine database given, so only the slice is judged")
+else:
+    # Trace the engine top, whose slices count with the slice's own figures
+    engine_block = read_block(CHECK, sys.argv[2], "spmv_engine")
+    top_flops, slices, engine_gates = survey(engine_block, "spmv_engine top")
+    share("spmv_engine top", top_flops, misses, judged=False)
+    if len(slices) != SLICES:
+        misses.append(f"spmv_engine holds {len(slices)} slices, expected {SLICES}")
+    named = [gate for gate in engine_gates if ENGINE_GATE.search(hierarchy_name(gate))]
+    if len(named) != 1:
+        misses.append(f"spmv_engine has {len(named)} engine-level gates (u_engine_gate), expected 1")
+    total = len(top_flops)
+    gated = sum(1 for path in top_flops.values() if live_gates(path))
+    for name, path in sorted(slices.items()):
+        if path is None:
+            fail(CHECK, f"the clock of slice {name} reaches no port")
+        under_engine = any(gate in path for gate in named)
+        print(f"  {name}: clock {'behind' if under_engine else 'not behind'} the engine gate")
+        if not under_engine:
+            misses.append(f"slice {name} is not behind the engine gate")
+        total += len(slice_flops)
+        gated += len(slice_flops) if live_gates(path) else slice_gated
+    for gate in named:
+        print(f"  engine gate {gate.getName()}: {behind(top_flops, gate)} top flops and "
+              f"{sum(1 for path in slices.values() if path and gate in path)} slices behind it")
+    percent = 100.0 * gated / total
+    print(f"  spmv_engine with {len(slices)} slices: {gated} of {total} flops behind a clock gate, {percent:.1f}% "
+          f"(limit {LIMIT:.0f}%)")
+    if percent < LIMIT:
+        misses.append(f"spmv_engine: {percent:.1f}% of flops behind a clock gate, below {LIMIT:.0f}%")
 
 # Report
 for text in misses:
     print(f"  MISS {text}")
 if misses:
     fail(CHECK, f"{len(misses)} misses")
-print(f"{CHECK}: PASS")
+print(f"{CHECK}: PASS{'' if len(sys.argv) == 3 else ' for the slice alone'}")

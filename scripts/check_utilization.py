@@ -1,5 +1,5 @@
 # Utilization of each level
-# Run as: openroad -python -no_splash -exit scripts/check_utilization.py SLICE_DATABASE ENGINE_DATABASE
+# Run as: openroad -python -no_splash -exit scripts/check_utilization.py SLICE_DATABASE [ENGINE_DATABASE]
 import os
 import sys
 
@@ -43,8 +43,8 @@ def check_macros(level, macros, misses):
             misses.append(f"{level} holds {found} {name}, expected {count}")
 
 
-if len(sys.argv) != 3:
-    fail(CHECK, "usage: check_utilization.py SLICE_DATABASE ENGINE_DATABASE")
+if len(sys.argv) not in (2, 3):
+    fail(CHECK, "usage: check_utilization.py SLICE_DATABASE [ENGINE_DATABASE]")
 misses = []
 
 # Measure the slice
@@ -61,24 +61,28 @@ print(f"  spmv_slice: {cell_count} cells {cells / micron2:.0f} um2, {sum(map(len
       f"({core.area() / micron2:.0f} um2)")
 judge("spmv_slice", slice_covered, core.area(), misses)
 
-# Measure the engine, each slice counted as its own cells and RAMs
-engine_block = read_block(CHECK, sys.argv[2], "spmv_engine")
-if engine_block.getDbUnitsPerMicron() ** 2 != micron2:
-    fail(CHECK, "the two databases use different units")
-core = engine_block.getCoreArea()
-cells, cell_count, macros = contents(engine_block)
-check_macros("spmv_engine", macros, misses)
-ram_area = sum(master_area(inst.getMaster()) for inst in macros.get("fakeram7_256x32", []))
-slice_count = len(macros.get("spmv_slice", []))
-engine_covered = cells + ram_area + slice_count * slice_covered
-print(f"  spmv_engine: {cell_count} top cells {cells / micron2:.0f} um2, y RAMs {ram_area / micron2:.0f} um2, "
-      f"{slice_count} slices {slice_count * slice_covered / micron2:.0f} um2, core "
-      f"{core.dx() / micron:.2f} x {core.dy() / micron:.2f} um ({core.area() / micron2:.0f} um2)")
-judge("spmv_engine", engine_covered, core.area(), misses)
+# The engine is judged only when its database is given, as the make target always does
+if len(sys.argv) == 2:
+    print(f"{CHECK}: no engine database given, so only the slice is judged")
+else:
+    # Measure the engine, each slice counted as its own cells and RAMs
+    engine_block = read_block(CHECK, sys.argv[2], "spmv_engine")
+    if engine_block.getDbUnitsPerMicron() ** 2 != micron2:
+        fail(CHECK, "the two databases use different units")
+    core = engine_block.getCoreArea()
+    cells, cell_count, macros = contents(engine_block)
+    check_macros("spmv_engine", macros, misses)
+    ram_area = sum(master_area(inst.getMaster()) for inst in macros.get("fakeram7_256x32", []))
+    slice_count = len(macros.get("spmv_slice", []))
+    engine_covered = cells + ram_area + slice_count * slice_covered
+    print(f"  spmv_engine: {cell_count} top cells {cells / micron2:.0f} um2, y RAMs {ram_area / micron2:.0f} um2, "
+          f"{slice_count} slices {slice_count * slice_covered / micron2:.0f} um2, core "
+          f"{core.dx() / micron:.2f} x {core.dy() / micron:.2f} um ({core.area() / micron2:.0f} um2)")
+    judge("spmv_engine", engine_covered, core.area(), misses)
 
 # Report
 for text in misses:
     print(f"  MISS {text}")
 if misses:
     fail(CHECK, f"{len(misses)} misses")
-print(f"{CHECK}: PASS")
+print(f"{CHECK}: PASS{'' if len(sys.argv) == 3 else ' for the slice alone'}")

@@ -1,0 +1,68 @@
+# Project checks beside sign-off
+
+CHECKS_BUILD = build/checks
+CHECK_ODB = openroad -python -no_splash -exit
+CHECK_EXPECT = scripts/expect_failure.sh
+CHECK_SLICE_BASE = build/spmv_slice/results/asap7/spmv_slice/base
+CHECK_ENGINE_BASE = build/spmv_engine/results/asap7/spmv_engine/base
+
+# Take each level's final database, else its placed one. With neither, the final one is named, so
+# that the check fails on it as missing.
+check_database = $(firstword $(wildcard $(1)/6_final.odb) $(wildcard $(1)/3_place.odb) $(1)/6_final.odb)
+CHECK_SLICE_DB ?= $(call check_database,$(CHECK_SLICE_BASE))
+CHECK_ENGINE_DB ?= $(call check_database,$(CHECK_ENGINE_BASE))
+
+# Power runs of each level and workload
+CHECK_POWER_RUNS = build/signoff
+CHECK_WORKLOADS = idle duty40 workload
+
+.PHONY: own-checks own-checks-bad check-scan-slice check-scan-engine check-utilization check-clock-gating \
+	check-slvt check-power-ratio check-ram-enables check-scan-bad check-utilization-bad \
+	check-clock-gating-bad check-slvt-bad check-power-ratio-bad check-ram-enables-bad
+
+own-checks: check-scan-slice check-scan-engine check-utilization check-clock-gating check-slvt \
+	check-power-ratio check-ram-enables
+
+own-checks-bad: check-scan-bad check-utilization-bad check-clock-gating-bad check-slvt-bad \
+	check-power-ratio-bad check-ram-enables-bad
+
+# Scan shift through every chain
+check-scan-slice:
+	python3 scripts/check_scan.py spmv_slice --slice-db $(CHECK_SLICE_DB) --out $(CHECKS_BUILD)/scan_slice
+
+check-scan-engine:
+	python3 scripts/check_scan.py spmv_engine --slice-db $(CHECK_SLICE_DB) --engine-db $(CHECK_ENGINE_DB) \
+		--out $(CHECKS_BUILD)/scan_engine
+
+check-scan-bad:
+	$(CHECK_ODB) tests/checks/scan_bad/spoil.py $(CHECK_SLICE_DB) $(CHECKS_BUILD)/bad/scan.odb
+	$(CHECK_EXPECT) $(CHECKS_BUILD)/bad/scan.log 'chains do not shift: .*scan_in' \
+		python3 scripts/check_scan.py spmv_slice --slice-db $(CHECKS_BUILD)/bad/scan.odb \
+		--out $(CHECKS_BUILD)/scan_bad
+
+# Utilization of both levels
+check-utilization:
+	$(CHECK_ODB) scripts/check_utilization.py $(CHECK_SLICE_DB) $(CHECK_ENGINE_DB)
+
+check-utilization-bad:
+	$(CHECK_ODB) tests/checks/utilization_bad/spoil.py $(CHECK_SLICE_DB) $(CHECKS_BUILD)/bad/utilization.odb
+	$(CHECK_EXPECT) $(CHECKS_BUILD)/bad/utilization.log 'MISS spmv_slice utilization .* is outside 54%' \
+		$(CHECK_ODB) scripts/check_utilization.py $(CHECKS_BUILD)/bad/utilization.odb
+
+# Clock-gating share and gate levels
+check-clock-gating:
+	$(CHECK_ODB) scripts/check_clock_gating.py $(CHECK_SLICE_DB) $(CHECK_ENGINE_DB)
+
+check-clock-gating-bad:
+	$(CHECK_ODB) tests/checks/clock_gating_bad/spoil.py $(CHECK_SLICE_DB) $(CHECKS_BUILD)/bad/clock_gating.odb
+	$(CHECK_EXPECT) $(CHECKS_BUILD)/bad/clock_gating.log 'MISS spmv_slice has lane gates for lanes \[\]' \
+		$(CHECK_ODB) scripts/check_clock_gating.py $(CHECKS_BUILD)/bad/clock_gating.odb
+
+# SLVT share of both levels
+check-slvt:
+	$(CHECK_ODB) scripts/check_slvt.py $(CHECK_SLICE_DB) $(CHECK_ENGINE_DB)
+
+check-slvt-bad:
+	$(CHECK_ODB) tests/checks/slvt_bad/spoil.py $(CHECK_SLICE_DB) $(CHECKS_BUILD)/bad/slvt.odb
+	$(CHECK_EXPECT) $(CHECKS_BUILD)/bad/slvt.log 'MISS spmv_slice has .*% SLVT cells, above 32%' \
+		$(CHECK_ODB) scripts/check_slvt.py $(CHECKS_BUILD)/bad/slvt.odb
