@@ -66,3 +66,11 @@ check-slvt-bad:
 	$(CHECK_ODB) tests/checks/slvt_bad/spoil.py $(CHECK_SLICE_DB) $(CHECKS_BUILD)/bad/slvt.odb
 	$(CHECK_EXPECT) $(CHECKS_BUILD)/bad/slvt.log 'MISS spmv_slice has .*% SLVT cells, above 32%' \
 		$(CHECK_ODB) scripts/check_slvt.py $(CHECKS_BUILD)/bad/slvt.odb
+
+# RAM enables in idle cycles and x bank enables without their cause
+check-ram-enables:
+	scripts/check_ram_enables.sh $(CHECKS_BUILD)/ram_enable
+
+check-ram-enables-bad:
+	$(CHECK_EXPECT) $(CHECKS_BUILD)/bad/ram_enable.log 'idle cycles with a RAM enabled, first slice 0 y RAM even' \
+		scripts/check_ram_enables.sh $(CHECKS_BUILD)/ram_enable_bad FORCE_RAM_ENABLE
