@@ -102,7 +102,6 @@ module slice_row_length #(
   logic                      from_head;
   logic [INDEX_WIDTH-1:0]    used;
   logic                      need_more;
-  logic                      meets_end;
   logic                      pick_valid;
   logic                      pick_end;
   logic [CODE_WIDTH-1:0]     pick_code;
@@ -113,7 +112,17 @@ module slice_row_length #(
   logic [POSITION_WIDTH-1:0] row_source [LANES];
   logic [LANES-1:0]          row_from_head;
   logic [LANES-1:0]          over_limit;
+  logic [INDEX_WIDTH-1:0]    beat_lanes;
+  logic [INDEX_WIDTH-1:0]    free_lanes;
+  logic                      head_ends;
+  logic [CODE_WIDTH-1:0]     prefix [LANES+1];
+  logic [CODE_WIDTH-1:0]     width;
+  logic [CODE_WIDTH:0]       prefix_sum;
+  logic [INDEX_WIDTH-1:0]    rows_taken;
   logic [INDEX_WIDTH-1:0]    ends;
+  logic                      short_of_rows;
+  logic                      meets_end;
+  logic                      blocked;
 
   logic                      consume;
   logic                      present;
@@ -139,7 +148,6 @@ module slice_row_length #(
     from_head = 1'b1;
     used = '0;
     need_more = 1'b0;
-    meets_end = 1'b0;
     nz_d = '0;
     empty_d = '0;
     start_d = '0;
@@ -167,9 +175,7 @@ module slice_row_length #(
           end
         end else if (!pick_valid) begin
           need_more = 1'b1;
-        end else if (pick_end) begin
-          meets_end = 1'b1;
-        end else begin
+        end else if (!pick_end) begin
           start_d[i] = 1'b1;
           source = POSITION_WIDTH'(taken);
           from_head = 1'b0;
@@ -201,16 +207,55 @@ module slice_row_length #(
     end
   end
 
-  // Count the row ends of the beat
+  // Count the beat's rows, row ends and missing entries from prefix sums of the window's
+  // lane counts. This runs beside the lane-by-lane walk and keeps the pop count, which
+  // closes the one-cycle loop, off the walk's chain.
   always_comb begin
-    ends = '0;
+    beat_lanes = '0;
     for (int i = 0; i < LANES; i++) begin
-      ends = ends + INDEX_WIDTH'(end_d[i]);
+      beat_lanes = beat_lanes + INDEX_WIDTH'(!beat_data[48*i+47]);
+    end
+    head_ends = open_q[slot_q] && (remaining_code_q[slot_q] <= CODE_WIDTH'(beat_lanes));
+    if (!open_q[slot_q]) begin
+      free_lanes = beat_lanes;
+    end else if (head_ends) begin
+      free_lanes = beat_lanes - INDEX_WIDTH'(remaining_code_q[slot_q]);
+    end else begin
+      free_lanes = '0;
+    end
+
+    prefix[0] = '0;
+    for (int j = 0; j < LANES; j++) begin
+      width = (window_code_q[j] == '0) ? CODE_WIDTH'(1) : window_code_q[j];
+      prefix_sum = {1'b0, prefix[j]} + {1'b0, width};
+      prefix[j+1] = (prefix_sum >= (CODE_WIDTH+1)'(SATURATED)) ? CODE_WIDTH'(SATURATED) : prefix_sum[CODE_WIDTH-1:0];
+    end
+
+    rows_taken = '0;
+    ends = INDEX_WIDTH'(head_ends);
+    short_of_rows = 1'b0;
+    meets_end = 1'b0;
+    blocked = 1'b0;
+    for (int j = 0; j < LANES; j++) begin
+      if (prefix[j] < CODE_WIDTH'(free_lanes) && !blocked) begin
+        if (!window_valid_q[j]) begin
+          short_of_rows = 1'b1;
+          blocked = 1'b1;
+        end else if (window_end_q[j]) begin
+          meets_end = 1'b1;
+          blocked = 1'b1;
+        end else begin
+          rows_taken = rows_taken + 1'b1;
+          if (prefix[j+1] <= CODE_WIDTH'(free_lanes)) begin
+            ends = ends + 1'b1;
+          end
+        end
+      end
     end
   end
 
   // Take the beat when it has its rows and the result queue has room for its ends
-  assign consume = (state_q == RUN) && beat_ready && !need_more && (ROOM_WIDTH'(ends) <= result_room);
+  assign consume = (state_q == RUN) && beat_ready && !short_of_rows && (ROOM_WIDTH'(ends) <= result_room);
   assign present = consume && ((nz_d | empty_d) != '0);
   assign beat_read = consume;
   assign result_reserve = present ? ends : '0;
@@ -240,7 +285,7 @@ module slice_row_length #(
   always_comb begin
     pop = '0;
     if (state_q == RUN && consume) begin
-      pop = taken;
+      pop = rows_taken;
     end else if (state_q == PASS_END && finish_end) begin
       pop = INDEX_WIDTH'(1);
     end else if (state_q == FLUSH) begin
@@ -430,7 +475,7 @@ module slice_row_length #(
         raise_wait = 1'b1;
       end
     end
-    raise_wait = raise_wait && (state_q == RUN) && beat_ready && need_more && credit_wait && !reported_q;
+    raise_wait = raise_wait && (state_q == RUN) && beat_ready && short_of_rows && credit_wait && !reported_q;
   end
 
   always_ff @(posedge clk) begin
