@@ -18,13 +18,13 @@ CHECK_WORKLOADS = idle duty40 workload
 
 .PHONY: own-checks own-checks-bad check-scan-slice check-scan-engine check-utilization check-clock-gating \
 	check-slvt check-power-ratio check-ram-enables check-scan-bad check-utilization-bad \
-	check-clock-gating-bad check-slvt-bad check-power-ratio-bad check-ram-enables-bad
+	check-clock-gating-bad check-slvt-bad check-power-ratio-bad check-ram-enables-bad power-runs
 
 own-checks: check-scan-slice check-scan-engine check-utilization check-clock-gating check-slvt \
 	check-power-ratio check-ram-enables
 
 own-checks-bad: check-scan-bad check-utilization-bad check-clock-gating-bad check-slvt-bad \
-	check-power-ratio-bad check-ram-enables-bad
+	check-power-ratio-bad check-ram-enables-bad power-runs
 
 # Scan shift through every chain
 check-scan-slice:
@@ -74,3 +74,22 @@ check-ram-enables:
 check-ram-enables-bad:
 	$(CHECK_EXPECT) $(CHECKS_BUILD)/bad/ram_enable.log 'idle cycles with a RAM enabled, first slice 0 y RAM even' \
 		scripts/check_ram_enables.sh $(CHECKS_BUILD)/ram_enable_bad FORCE_RAM_ENABLE
+
+# Power of each level at idle, 40% duty and full load, each workload measured over its own window.
+# The sign-off configurations take the workload and its window from [vars].
+power-runs:
+	for level in spmv_slice spmv_engine; do \
+	  for workload in $(CHECK_WORKLOADS); do \
+	    $(or $(SIGNOFF),signoff) run signoff/$$level.toml --only power -D workload=$$workload \
+	      -D power_from=$${workload}_start_ns -D power_to=$${workload}_end_ns \
+	      --out $(CHECK_POWER_RUNS)/$${level}_power_$$workload || exit 1; \
+	  done; \
+	done
+
+# Standard-cell power ratios of the engine
+check-power-ratio:
+	python3 scripts/check_power_ratio.py $(CHECK_POWER_RUNS)
+
+check-power-ratio-bad:
+	$(CHECK_EXPECT) $(CHECKS_BUILD)/bad/power_ratio.log 'MISS idle standard-cell power is 30.0% of full load' \
+		python3 scripts/check_power_ratio.py tests/checks/power_ratio_bad
