@@ -156,9 +156,9 @@ with open(os.path.join(arguments.out, "pattern.mem"), "w") as handle:
 
 # Compile and run the shift
 netlists = [simulation_netlist(each, arguments.out) for each in summaries]
-ram_models = [path for path in sorted(glob.glob("sim/*.sv")) + sorted(glob.glob("sim/*.v"))]
-if not ram_models:
-    fail("missing input: no RAM models in sim/")
+ram_models = sorted(glob.glob(os.path.join(SCRIPTS, "..", "sim", "*.sv")))
+if len(ram_models) != 2:
+    fail(f"missing input: expected the two RAM models in sim/, found {len(ram_models)}")
 compiled = os.path.join(arguments.out, "scan_tb.vvp")
 code = run(["iverilog", "-g2012", "-o", compiled, "-s", "scan_tb", bench_path] + netlists + ram_models
            + cell_models(), os.path.join(arguments.out, "compile.log"), 1800)
