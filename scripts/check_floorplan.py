@@ -35,7 +35,7 @@ for name in sys.argv[2:]:
         if found:
             settings[found.group(1)] = found.group(2)
 needed = ["CORE_UTILIZATION_TARGET", "MAX_ROUTING_LAYER", "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y",
-          "SLICE_PIN_CHANNEL", "SCAN_MAX_LENGTH", "PIN_SIDE"]
+          "SLICE_PIN_CHANNEL", "SLICE_CORE_WIDTH", "SCAN_MAX_LENGTH", "PIN_SIDE"]
 for key in needed:
     if key not in settings:
         fail(f"setting {key} is missing from {' '.join(sys.argv[2:])}")
@@ -163,6 +163,21 @@ for left, right in zip(rams[0::2], rams[1::2]):
     gap = (right.getBBox().xMin() - left.getBBox().xMax()) / micron
     if not 6.0 <= gap <= 8.0 or abs(gap - channel) > 0.1:
         miss(f"pin channel of {left.getName()} is {gap:.2f} um, planned {channel} um within 6 to 8")
+
+# Core width as planned, and each pair centred in its share of it under its lane's pins
+planned_width = float(settings["SLICE_CORE_WIDTH"])
+if rams and not len(rams) % 2:
+    ram_width = rams[0].getMaster().getWidth() / micron
+    row_width = len(rams) // 2 * (2 * ram_width + channel)
+    width = core.dx() / micron
+    if width < planned_width - 0.06 or (planned_width >= row_width and width > planned_width + 0.06):
+        miss(f"core is {width:.2f} um wide, planned {planned_width} um")
+    share = core.dx() / (len(rams) // 2)
+    for index, (left, right) in enumerate(zip(rams[0::2], rams[1::2])):
+        centre = (left.getBBox().xMin() + right.getBBox().xMax()) / 2 - core.xMin()
+        if abs(centre - (index + 0.5) * share) > 0.5 * micron:
+            miss(f"pair {left.getName()}, {right.getName()} is centred {centre / micron:.2f} um into the core, "
+                 f"not {(index + 0.5) * share / micron:.2f}")
 for ram in rams:
     if ram.getBBox().yMin() - core.yMin() > 0.1 * micron:
         miss(f"{ram.getName()} is {(ram.getBBox().yMin() - core.yMin()) / micron:.2f} um off the south edge")

@@ -18,12 +18,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Take the width from the RAM row: facing pairs around pin channels, gaps and edges
+# Find the narrowest RAM row: facing pairs around pin channels, gaps and edges
 set pairs [expr { $ram_count / 2 }]
 set site 0.054
 set row 0.27
-set width [expr { $pairs * (2 * $ram_width + $::env(SLICE_PIN_CHANNEL)) \
+set row_width [expr { $pairs * (2 * $ram_width + $::env(SLICE_PIN_CHANNEL)) \
   + ($pairs - 1) * $::env(SLICE_PAIR_GAP) + 2 * $::env(SLICE_RAM_EDGE) }]
+
+# Take the planned width, which sets the engine's strip, unless the RAM row needs more
+set width [expr { max($row_width, $::env(SLICE_CORE_WIDTH)) }]
 set width [expr { ceil($width / $site) * $site }]
 
 # Take the height from the utilization, with room for scan, clock tree and repair
@@ -35,5 +38,5 @@ set height [expr { ceil($core_area / $width / $row) * $row }]
 set margin [expr { 4 * $row }]
 set ::env(CORE_AREA) [list $margin $margin [expr { $margin + $width }] [expr { $margin + $height }]]
 set ::env(DIE_AREA) [list 0 0 [expr { 2 * $margin + $width }] [expr { 2 * $margin + $height }]]
-puts [format "Slice cells %.1f um2, RAMs %.1f um2, core %.2f x %.2f um" \
-  $cell_area $ram_area $width $height]
+puts [format "Slice cells %.1f um2, RAMs %.1f um2, RAM row %.2f um, core %.2f x %.2f um" \
+  $cell_area $ram_area $row_width $width $height]

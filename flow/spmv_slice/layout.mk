@@ -3,6 +3,7 @@
 # Floorplan
 export CORE_UTILIZATION_TARGET = 0.54
 export CORE_GROWTH = 0.20
+export SLICE_CORE_WIDTH = 196
 export SLICE_PIN_CHANNEL = 7.56
 export SLICE_PAIR_GAP = 3.24
 export SLICE_RAM_EDGE = 0.54
