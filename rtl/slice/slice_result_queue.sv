@@ -30,6 +30,7 @@ module slice_result_queue #(
   logic [POINTER_WIDTH-1:0] head_q;
   logic [COUNT_WIDTH-1:0]   count_q;
   logic [ROOM_WIDTH-1:0]    room_q;
+  logic [INDEX_WIDTH-1:0]   reserve_q;
 
   logic [40:0]              packed_entry [LANES];
   logic [LANES-1:0]         packed_valid;
@@ -75,13 +76,15 @@ module slice_result_queue #(
       head_q <= '0;
       count_q <= '0;
       room_q <= ROOM_WIDTH'(DEPTH);
+      reserve_q <= '0;
     end else begin
       tail_q <= rotate(tail_q, arrivals);
       if (send) begin
         head_q <= wrap(head_q, INDEX_WIDTH'(1));
       end
       count_q <= count_q + COUNT_WIDTH'(arrivals) - COUNT_WIDTH'(send);
-      room_q <= room_q - ROOM_WIDTH'(reserve) + ROOM_WIDTH'(send);
+      reserve_q <= reserve;
+      room_q <= room_q - ROOM_WIDTH'(reserve_q) + ROOM_WIDTH'(send);
     end
   end
 
@@ -100,8 +103,10 @@ module slice_result_queue #(
     end
   end
 
-  assign room = room_q;
-  assign busy = (room_q != ROOM_WIDTH'(DEPTH)) || res_valid;
+  // Take a reservation into the count a cycle late, which keeps the row-length unit's late
+  // reserve off the counter, and subtract it from the room offered meanwhile
+  assign room = room_q - ROOM_WIDTH'(reserve_q);
+  assign busy = (room_q != ROOM_WIDTH'(DEPTH)) || (reserve_q != '0) || res_valid;
 
   function automatic logic [DEPTH-1:0] rotate(input logic [DEPTH-1:0] pointer, input logic [INDEX_WIDTH-1:0] step);
     logic [DEPTH-1:0] result;

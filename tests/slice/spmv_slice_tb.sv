@@ -627,7 +627,8 @@ module spmv_slice_tb #(
       end
       "short_rows": begin
         length_mode = 2;
-        ready_percent = 50;
+        ready_percent = 20;
+        gap_percent = 0;
         max_rows = 30;
       end
       "rows4": begin
