@@ -19,23 +19,21 @@ sdc = ["constraints/spmv_slice.shift.sdc"]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
 
-# slice ports get 40% of the period outside, from the engine's budget split
+# Give the slice's ports 40% of the period outside in both modes, the share of a
+# top-to-slice path that the engine leaves to each side.
 [[timing.port]]
 name = "*"
-modes = ["func"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_pct = [0.0, 50.0]
-output_pct = [0.0, 50.0]
 
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis; the RTL ties the scan outputs low"
+
+# power from the engine bench's sustained workload, where the slice stands as dut.u_slice_0
+[power]
+workload = "test=workload"
