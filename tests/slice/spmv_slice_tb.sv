@@ -611,8 +611,9 @@ module spmv_slice_tb #(
   // Runs
   initial begin
     bit finished;
-    int seed = 1;
+    int seed;
     int reset_at;
+    seed = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     inject = $test$plusargs("inject");
@@ -676,7 +677,7 @@ module spmv_slice_tb #(
         errors++;
       end
     endcase
-    flush_expected = fault inside {FAULT_OPEN_AT_END, FAULT_ENTRY_AT_END, FAULT_OWN_BANK};
+    flush_expected = (fault == FAULT_OPEN_AT_END) || (fault == FAULT_ENTRY_AT_END) || (fault == FAULT_OWN_BANK);
 
     start_stream();
     apply_reset(20);
