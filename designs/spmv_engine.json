@@ -99,8 +99,7 @@
   "flow": {
     "config": "flow/spmv_engine/config.mk",
     "sdc": [
-      "constraints/spmv_engine.func.sdc",
-      "constraints/spmv_engine.shift.sdc"
+      "constraints/spmv_engine.func.sdc"
     ]
   },
   "goal": {

@@ -86,8 +86,7 @@
   "flow": {
     "config": "flow/spmv_slice/config.mk",
     "sdc": [
-      "constraints/spmv_slice.func.sdc",
-      "constraints/spmv_slice.shift.sdc"
+      "constraints/spmv_slice.func.sdc"
     ]
   },
   "goal": {
