@@ -81,6 +81,14 @@ netlist = os.path.join(out_folder, f"{level}.v")
 design.evalTclString(f"write_verilog {netlist}")
 print(f"{CHECK}: {level} from {database_path}, netlist written to {netlist}")
 
+# Refuse a net that has a port's name but not its port, which write_verilog makes a second driver of the port
+for bterm in block.getBTerms():
+    namesake = block.findNet(bterm.getName())
+    if namesake is not None and bterm.getNet() is not None and namesake.getName() != bterm.getNet().getName():
+        drivers = [iterm.getInst().getName() for iterm in namesake.getITerms() if iterm.isOutputSignal()]
+        fail(CHECK, f"net {namesake.getName()} is not on port {bterm.getName()} but has its name, so the netlist "
+                    f"drives the port from {' '.join(drivers) or 'nothing'} as well")
+
 # Trace each chain from its scan_in port
 scan_flops = {inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF")}
 other_flops = [inst.getName() for inst in block.getInsts()
