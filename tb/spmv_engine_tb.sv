@@ -587,6 +587,27 @@ module spmv_engine_tb;
       rst_n = 1'b1;
       take_core_reset_notice();
     end
+    // Second reset while the first notice is still being acknowledged
+    for (int step = 0; step < 5; step++) begin
+      logic [31:0] value;
+      begin_phase($sformatf("reset_core: 3 ns core reset %0d ns after CORE_RESET is seen", 5 * step));
+      rst_n = 1'b0;
+      #3.0;
+      rst_n = 1'b1;
+      value = 32'h0;
+      while (value[1:0] != 2'b01)
+        read_register(BRIDGE, value);
+      fork
+        write_register(BRIDGE, 32'h1);
+        begin
+          #(5.0 * step);
+          rst_n = 1'b0;
+          #3.0;
+          rst_n = 1'b1;
+        end
+      join
+      take_core_reset_notice();
+    end
     clear_totals();
 
     // Reset while idle, then an access and a beat in the first cycle after it
@@ -689,19 +710,21 @@ module spmv_engine_tb;
     return -1;
   endfunction
 
-  // Give the last row of some slice one nonzero more than the stream carries
-  task automatic lengthen_last_row();
+  // Give the last row of every slice one nonzero more than the stream carries
+  task automatic lengthen_last_rows();
+    bit [SLICES-1:0] done;
+    done = '0;
     for (int beat = counts[2] - 1; beat >= 0; beat--)
       for (int field = 7; field >= 0; field--) begin
         logic [15:0] code;
         code = rl_source.beats[beat][16*field +: 16];
-        if (!code[15] && code[11:0] >= 12'd1 && code[11:0] < 12'h800) begin
+        if (!done[field / 2] && !code[15] && code[11:0] >= 12'd1 && code[11:0] < 12'h800) begin
           rl_source.beats[beat][16*field +: 16] = code + 16'd1;
-          $display("[%t] row-length beat %0d field %0d: 0x%04h becomes 0x%04h", $realtime, beat, field, code, code + 16'd1);
-          return;
+          done[field / 2] = 1'b1;
         end
       end
-    fail({case_name, ": no row to lengthen"});
+    if (done != '1)
+      fail({case_name, ": a slice has no row to lengthen"});
   endtask
 
   // Turn a padding lane after a slice's last row in the pass's last beat into a nonzero
@@ -737,23 +760,25 @@ module spmv_engine_tb;
     fail({case_name, ": no unused row-length field"});
   endtask
 
-  // Add a row of one nonzero after some slice's last entry of the pass
-  task automatic add_row_after_last();
+  // Add a row of one nonzero after every slice's last entry of the pass
+  task automatic add_rows_after_last();
     bit [SLICES-1:0] seen;
+    bit [SLICES-1:0] done;
     seen = '0;
+    done = '0;
     for (int beat = counts[2] - 1; beat >= 0; beat--)
       for (int field = 7; field >= 0; field--) begin
         logic [15:0] code;
         code = rl_source.beats[beat][16*field +: 16];
-        if (code == 16'h8000 && !seen[field / 2]) begin
+        if (code == 16'h8000 && !seen[field / 2] && !done[field / 2]) begin
           rl_source.beats[beat][16*field +: 16] = 16'h0001;
-          $display("[%t] row-length beat %0d field %0d: unused becomes a row of one nonzero", $realtime, beat, field);
-          return;
+          done[field / 2] = 1'b1;
         end
         if (code != 16'h8000)
           seen[field / 2] = 1'b1;
       end
-    fail({case_name, ": no unused field after a slice's last entry"});
+    if (done != '1)
+      fail({case_name, ": a slice has no unused field after its last entry"});
   endtask
 
   task automatic wait_for_passes(input int passes, input string reason);
@@ -1034,9 +1059,9 @@ module spmv_engine_tb;
     recover_with_core_reset();
     enable_engine();
 
-    begin_phase("apb: ORDER from a row still open at the end of the pass, the pass still ends");
+    begin_phase("apb: ORDER from a row still open in every slice at the end of the pass, the pass still ends");
     load_case("dr2");
-    lengthen_last_row();
+    lengthen_last_rows();
     y_check.skip_check();
     start_case(BACK_TO_BACK, BACK_TO_BACK, BACK_TO_BACK);
     wait_for_error(32'h2, "a row longer than its nonzeros");
@@ -1044,9 +1069,9 @@ module spmv_engine_tb;
     recover_with_core_reset();
     enable_engine();
 
-    begin_phase("apb: ORDER from a row entry in place of the end of the pass, the pass still ends");
-    load_case("short");
-    add_row_after_last();
+    begin_phase("apb: ORDER from a row entry in place of the end of the pass in every slice, the pass still ends");
+    load_case("workload");
+    add_rows_after_last();
     y_check.skip_check();
     start_case(BACK_TO_BACK, BACK_TO_BACK, BACK_TO_BACK);
     wait_for_error(32'h2, "a row entry in place of the end of the pass");
@@ -1154,6 +1179,10 @@ module spmv_engine_tb;
     // Special values with one result for every row
     begin_phase("review: products at 2^254 round to infinity");
     run_uniform_case("rows4", 32'h7F00_0000, 32'h7F00_0000, 32'h7F80_0000);
+    begin_phase("review: products that reach 2^128 in normalization round to infinity");
+    run_uniform_case("rows4", 32'h5F40_0000, 32'h5FC0_0000, 32'h7F80_0000);
+    begin_phase("review: products that reach 2^128 in rounding round to infinity");
+    run_uniform_case("rows4", 32'h7F7F_FFFF, 32'h3F80_0001, 32'h7F80_0000);
     begin_phase("review: products at 2^-127 flush to +0.0");
     run_uniform_case("rows4", 32'h2000_0000, 32'h1F80_0000, 32'h0000_0000);
     begin_phase("review: a negative subnormal x flushes to -0.0, and sums of -0.0 stay -0.0");
