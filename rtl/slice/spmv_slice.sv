@@ -46,8 +46,9 @@ module spmv_slice
 
   // The result queue reserves room for every result in flight. A reservation lasts the
   // datapath latency plus three cycles (descriptor, queue write, send), so this depth keeps
-  // one row end a cycle flowing with three entries to spare.
-  localparam int RESULT_DEPTH = DATAPATH_LATENCY + 6;
+  // one row end a cycle flowing with three entries or more to spare. It is a whole number
+  // of rows of LANES entries.
+  localparam int RESULT_DEPTH = LANES * ((DATAPATH_LATENCY + 6 + LANES - 1) / LANES);
   localparam int ROOM_WIDTH = $clog2(RESULT_DEPTH + 1);
   localparam int INDEX_WIDTH = $clog2(LANES + 1);
 

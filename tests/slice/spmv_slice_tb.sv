@@ -628,7 +628,7 @@ module spmv_slice_tb #(
       end
       "short_rows": begin
         length_mode = 2;
-        ready_percent = 20;
+        ready_percent = 10;
         gap_percent = 0;
         max_rows = 30;
       end
