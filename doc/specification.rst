@@ -157,13 +157,15 @@ its beat until the pulse comes.
 
 The stream writer keeps to these rules, so that a legal stream never waits forever:
 
-* No row of block b+2 starts until every slice has ended every row of block b.
+* No row of block b+2 starts until every slice has ended every row of block b and of every
+  earlier block.
 * A row of block b+2 starts only in a later nonzero beat than the beat in which the last row
   of block b ends, in any slice. The lanes after that last row are padding.
 
-A slice enters a block with no row for it (``0x8001``) when a free slot next meets a
-non-padding lane, ahead of the row behind the entry, or at the end of the pass, ahead of the
-end-of-pass entry. A slice may take the entry earlier, as long as it holds no beat for it.
+A slice takes a ``0x8001`` entry as soon as it reaches the head of its length queue and
+the bank's credit is there, without holding a beat. A credit is a count of 0 to 2, so that
+a ``bank_free`` pulse that comes before the slice has taken the block's ``0x8001`` entry is
+kept.
 
 A slice that must hold a beat for the credit of a bank while one of its own slots still
 holds a row of a block on that bank raises ``err_order``, because that bank can never drain.
