@@ -258,6 +258,12 @@ Slice ports
 All slice ports are on ``clk``, on the slice's north edge, and registered inside. The slice
 is a hardened block placed four times, and only the engine connects to it.
 
+The slice's handshakes work as credits. Every cycle with ``nz_valid``, ``rl_valid`` or
+``res_valid`` high moves one beat, entry or result. ``nz_ready`` and ``rl_ready`` fall while
+the slice still has room for the beats and entries that arrive in the next four cycles, and
+``res_valid`` rises only when ``res_ready`` was high two cycles earlier. The engine takes
+every result.
+
 .. list-table::
    :header-rows: 1
 
@@ -272,7 +278,7 @@ is a hardened block placed four times, and only the engine connects to it.
    * - ``nz_valid``, ``nz_ready``, ``nz_last``
      - in, out, in
      - 1
-     - nonzero beat handshake; ``nz_ready`` has room for the top's ready latency
+     - nonzero beat handshake, with four cycles of ready latency
    * - ``nz_data``
      - in
      - 48 x ``LANES``
