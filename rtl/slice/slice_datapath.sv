@@ -45,15 +45,15 @@ module slice_datapath
   logic [8*LANES-1:0]        end_row_q [DATAPATH_LATENCY+1];
   logic [LANES-1:0]          end_bank_q [DATAPATH_LATENCY+1];
 
-  assign slot_q[0] = beat_slot;
-  assign head_open_q[0] = head_open;
-  assign tail_open_q[0] = tail_open;
-  assign in_row_q[0] = lane_nz | lane_empty;
-  assign start_q[0] = lane_start;
-  assign empty_q[0] = lane_empty;
-  assign end_q[0] = lane_end;
-  assign end_row_q[0] = end_row;
-  assign end_bank_q[0] = end_bank;
+  always_comb slot_q[0] = beat_slot;
+  always_comb head_open_q[0] = head_open;
+  always_comb tail_open_q[0] = tail_open;
+  always_comb in_row_q[0] = lane_nz | lane_empty;
+  always_comb start_q[0] = lane_start;
+  always_comb empty_q[0] = lane_empty;
+  always_comb end_q[0] = lane_end;
+  always_comb end_row_q[0] = end_row;
+  always_comb end_bank_q[0] = end_bank;
 
   always_ff @(posedge clk) begin
     if (reset) begin
