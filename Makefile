@@ -7,7 +7,7 @@ THREADS ?= 4
 
 export TMPDIR := /tmp
 
-.PHONY: all check check-function check-early check-floorplan signoff views clean help
+.PHONY: all check check-function check-early check-floorplan check-place check-place-bad check-four-state check-four-state-bad signoff views clean help
 
 all: check
 
@@ -45,7 +45,14 @@ check-early: $(SLICE_RESULTS)/3_place.odb $(ENGINE_BUILD)/synth.v
 
 check-floorplan: slice-check check-place
 
-check: model-test check-function check-floorplan check-early
+# four-state reset run in Icarus
+check-four-state:
+	bash scripts/four_state_check.sh
+
+check-four-state-bad:
+	! bash scripts/four_state_check.sh tests/cases/four_state_undriven
+
+check: model-test check-four-state check-function check-floorplan check-early
 
 clean:
 	rm -rf build/*
