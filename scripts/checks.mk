@@ -6,11 +6,13 @@ CHECK_EXPECT = scripts/expect_failure.sh
 CHECK_SLICE_BASE = build/spmv_slice/results/asap7/spmv_slice/base
 CHECK_ENGINE_BASE = build/spmv_engine/results/asap7/spmv_engine/base
 
-# Take each level's final database, else its placed one. With neither, the final one is named, so
-# that the check fails on it as missing.
-check_database = $(firstword $(wildcard $(1)/6_final.odb) $(wildcard $(1)/3_place.odb) $(1)/6_final.odb)
-CHECK_SLICE_DB ?= $(call check_database,$(CHECK_SLICE_BASE))
-CHECK_ENGINE_DB ?= $(call check_database,$(CHECK_ENGINE_BASE))
+# Take each level's final database, else its placed one (the engine's stays in its stage file until
+# the tree is built). With none, the final one is named, so that the check fails on it as missing.
+check_database = $(firstword $(wildcard $(1)) $(2))
+CHECK_SLICE_DB ?= $(call check_database,$(CHECK_SLICE_BASE)/6_final.odb $(CHECK_SLICE_BASE)/3_place.odb,\
+	$(CHECK_SLICE_BASE)/6_final.odb)
+CHECK_ENGINE_DB ?= $(call check_database,$(CHECK_ENGINE_BASE)/6_final.odb $(CHECK_ENGINE_BASE)/3_place.odb \
+	build/spmv_engine/3_5_detail_place.odb,$(CHECK_ENGINE_BASE)/6_final.odb)
 
 # Power runs of each level and workload
 CHECK_POWER_RUNS = build/signoff
@@ -20,11 +22,20 @@ CHECK_WORKLOADS = idle duty40 workload
 	check-slvt check-power-ratio check-ram-enables check-scan-bad check-utilization-bad \
 	check-clock-gating-bad check-slvt-bad check-power-ratio-bad check-ram-enables-bad power-runs
 
-own-checks: check-scan-slice check-scan-engine check-utilization check-clock-gating check-slvt \
+CHECK_TARGETS = check-scan-slice check-scan-engine check-utilization check-clock-gating check-slvt \
 	check-power-ratio check-ram-enables
+CHECK_BAD_TARGETS = check-scan-bad check-utilization-bad check-clock-gating-bad check-slvt-bad \
+	check-power-ratio-bad check-ram-enables-bad
 
-own-checks-bad: check-scan-bad check-utilization-bad check-clock-gating-bad check-slvt-bad \
-	check-power-ratio-bad check-ram-enables-bad power-runs
+# Run every check, so that one miss does not hide the next, and list the misses at the end
+own-checks own-checks-bad:
+	@failed=""; \
+	for target in $(if $(filter own-checks,$@),$(CHECK_TARGETS),$(CHECK_BAD_TARGETS)); do \
+	  echo "$@: make $$target"; \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "$@: FAIL,$$failed"; exit 1; fi; \
+	echo "$@: PASS"
 
 # Scan shift through every chain
 check-scan-slice:
