@@ -15,6 +15,10 @@ set_clock_uncertainty -hold 8 [get_clocks pclk]
 set_case_analysis 1 [get_ports scan_en]
 # Hold test_mode high because scan bypasses the reset synchronizers.
 set_case_analysis 1 [get_ports test_mode]
+# Hold both resets released because shift runs with every domain out of reset. With
+# test_mode bypassing the synchronizers, a free reset pin would reach the ready, valid,
+# pready and irq outputs as data in one combinational path.
+set_case_analysis 1 [get_ports {rst_n presetn}]
 
 # port drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -36,7 +40,7 @@ set apb [at_mean_arrival pclk]
 # core clock ports, half the period outside
 # The last scan chain holds the pclk flops, all other chains are on clk.
 set apb_chain [expr {[llength [get_ports scan_in*]] - 1}]
-set core_inputs [get_ports -filter "direction == input" {rst_n nz_t* rl_t* x_t* y_tready}]
+set core_inputs [get_ports -filter "direction == input" {nz_t* rl_t* x_t* y_tready}]
 set core_outputs [get_ports {nz_tready rl_tready x_tready y_tvalid y_tlast y_tdata*}]
 for {set chain 0} {$chain < $apb_chain} {incr chain} {
   lappend core_inputs [get_ports "scan_in\[$chain\]"]
@@ -48,7 +52,7 @@ set_output_delay {*}$core -max 5000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
 # APB clock ports, half the period outside
-set apb_inputs [get_ports [list presetn paddr* psel penable pwrite pwdata* "scan_in\[$apb_chain\]"]]
+set apb_inputs [get_ports [list paddr* psel penable pwrite pwdata* "scan_in\[$apb_chain\]"]]
 set apb_outputs [get_ports [list prdata* pready pslverr irq "scan_out\[$apb_chain\]"]]
 set_input_delay {*}$apb -max 5000 $apb_inputs
 set_input_delay {*}$apb -min 0 $apb_inputs

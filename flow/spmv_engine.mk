@@ -5,8 +5,11 @@ ENGINE_BUILD ?= build/spmv_engine
 ENGINE_CONFIG = flow/spmv_engine/config.mk
 ENGINE_RESULTS = $(ENGINE_BUILD)/results/asap7/spmv_engine/base
 ENGINE_RTL = $(or $(ENGINE_RTL_FILES),$(sort $(wildcard rtl/common/*.sv rtl/engine/*.sv)))
-ENGINE_SLICE_LEF ?= $(ENGINE_BUILD)/slice/spmv_slice.lef
-ENGINE_SLICE_LIB ?= $(ENGINE_BUILD)/slice/spmv_slice_slow.lib
+# Slice views: the routed slice's once they exist, else the abstract of its newest database
+SLICE_VIEWS_ROUTED = build/spmv_slice/views
+ENGINE_SLICE_VIEWS_DIR ?= $(if $(wildcard $(SLICE_VIEWS_ROUTED)/spmv_slice.lef),$(SLICE_VIEWS_ROUTED),$(ENGINE_BUILD)/slice)
+ENGINE_SLICE_LEF ?= $(ENGINE_SLICE_VIEWS_DIR)/spmv_slice.lef
+ENGINE_SLICE_LIB ?= $(ENGINE_SLICE_VIEWS_DIR)/spmv_slice_slow.lib
 ENGINE_ORFS = $(call orfs,$(ENGINE_CONFIG),$(ENGINE_BUILD)) \
 	ENGINE_SLICE_LEF=$(abspath $(ENGINE_SLICE_LEF)) ENGINE_SLICE_LIB=$(abspath $(ENGINE_SLICE_LIB)) \
 	$(if $(ENGINE_RTL_FILES),ENGINE_RTL_FILES='$(abspath $(ENGINE_RTL_FILES))')
@@ -94,8 +97,5 @@ $(ENGINE_REPORTS)/timing_%.txt: $(ENGINE_BUILD)/3_5_detail_place.odb flow/spmv_e
 	$(call engine_stage,timing,$(ENGINE_BUILD)/3_5_detail_place.odb,,$*)
 
 # Picture of the placed engine
-engine-image: $(ENGINE_BUILD)/3_5_detail_place.odb flow/spmv_engine/image.tcl
-	ENGINE_IN=$(ENGINE_BUILD)/3_5_detail_place.odb ENGINE_OUT=$(CURDIR)/runs/spmv_engine_placed.png \
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/spmv_engine/image.tcl \
-	>$(ENGINE_REPORTS)/image.log 2>&1 && grep -h '^image:' $(ENGINE_REPORTS)/image.log \
-	|| { tail -n 20 $(ENGINE_REPORTS)/image.log; exit 1; }
+engine-image: $(ENGINE_BUILD)/3_5_detail_place.odb
+	openroad -python -no_splash -exit flow/common/layout_image.py $< runs/spmv_engine_placed.png

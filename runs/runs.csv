@@ -5,3 +5,6 @@ engine placement before legalization (shift SS),-962.4,-4679.9,40.5,0.0996,,
 slice synthesis (first),,,,,,6888.4
 "slice detailed placement (func SS, ideal clock)",86.3,0.0,11.3,0.0991,,7364.1
 "slice detailed placement, second (func SS, ideal clock)",130.1,0.0,11.3,0.0994,,7370.1
+"engine placement, real slice abstract, 5 um band (func SS, not legalized)",-147.8,-260.4,,0.238,,
+"engine detailed placement, second, 8.1 um band (func SS, ideal clock)",-34.2,-129.8,20.0,0.0983,,3809.5
+"engine detailed placement, second, 8.1 um band (shift SS, ideal clock)",331.7,0.0,22.2,0.0983,,3809.5

@@ -111,7 +111,10 @@ set needed_area [expr { $content / $utilization }]
 set site_width 0.054
 set row_height 0.27
 set margin 1.08
-set band 5.0
+# The north band holds the inbound registers, the x broadcast and the long-wire repeaters that
+# repair adds along the strip, about 2,200 um2 over 800 um and twice the mean above slices 0
+# and 1. At 5 um it was filled past its rows there, so it is 30 rows tall.
+set band 8.1
 set channel 4.0
 set ram_channel 7.0
 set ram_pair_gap 4.0

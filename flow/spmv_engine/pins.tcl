@@ -46,7 +46,7 @@ foreach slice $slices {
 
 # Put the clock, reset and the other inbound stream pins at the north centre
 set centre [expr { ([ord::dbu_to_microns [$die xMin]] + [ord::dbu_to_microns [$die xMax]]) / 2 }]
-set_io_pin_constraint -pin_names {clk rst_n} -region top:[expr { $centre - 1 }]-[expr { $centre + 1 }]
+set_io_pin_constraint -pin_names {clk rst_n} -region top:[expr { $centre - 4 }]-[expr { $centre + 4 }]
 set stream_pins [ports_matching {nz_tvalid nz_tready nz_tlast rl_t* x_t*}]
 set_io_pin_constraint -pin_names $stream_pins \
   -region top:[expr { $centre - 60 }]-[expr { $centre + 60 }]

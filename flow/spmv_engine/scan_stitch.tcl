@@ -162,6 +162,18 @@ foreach { clock chains } $plan {
     error "scan_stitch: $clock needs chains of $length flops"
   }
 
+  # Start and end each clk chain at a flop next to its ports.
+  # The wire along the strip then runs between two flops and gets a whole cycle, where a
+  # port at the far end would leave it only half.
+  set ends {}
+  if { $clock == "clk" } {
+    foreach chain_ports $chains {
+      lassign $chain_ports in_port out_port
+      lappend ends [list [nearest_flop $in_port] [nearest_flop $out_port]]
+    }
+    set flops [lmap inst $flops { expr { [dict exists $tails $inst] ? [continue] : $inst } }]
+  }
+
   # Order the flops along the strip in columns of 10 um, up and down in turn
   set keyed {}
   foreach inst $flops {
@@ -178,6 +190,9 @@ foreach { clock chains } $plan {
     set chain [lrange $ordered $first $last]
     while { [first_sync_stage [lindex $chain end]] } {
       set chain [linsert [lrange $chain 0 end-1] 0 [lindex $chain end]]
+    }
+    if { [llength $ends] > 0 } {
+      set chain [concat [lindex $ends $i 0] $chain [lindex $ends $i 1]]
     }
     lassign [lindex $chains $i] in_port out_port
     set previous [$in_port getNet]

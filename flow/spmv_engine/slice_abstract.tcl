@@ -34,9 +34,23 @@ if { [regexp {^[456]_} [file tail $source]] } {
 set_clock_latency -source 0 [all_clocks]
 
 # Write the timing view, and the LEF once
-write_timing_model -library_name spmv_slice_$corner -cell_name spmv_slice \
-  $::env(SLICE_OUT)/spmv_slice_$::env(SLICE_VIEW).lib
+set view $::env(SLICE_OUT)/spmv_slice_$::env(SLICE_VIEW).lib
+write_timing_model -library_name spmv_slice_$corner -cell_name spmv_slice $view
 puts "slice_abstract: $corner view of [file tail $source] written"
+
+# Drop the clock latency of a slice without a tree
+# The model traces the unbuffered clock net (about 3 ns at SS), and the engine's tree builder
+# would balance its registers against it. A slice without a tree has an ideal clock.
+if { ![regexp {^[456]_} [file tail $source]] } {
+  set file [open $view]
+  set text [read $file]
+  close $file
+  set dropped [regsub -all {\n *timing\(\) \{\n *timing_sense : positive_unate;\n *timing_type : (min|max)_clock_tree_path;\n(?:[^\n]*\n){6} *\}} $text {} text]
+  set file [open $view w]
+  puts -nonewline $file $text
+  close $file
+  puts "slice_abstract: $dropped clock latency arcs dropped from the view of an untreed slice"
+}
 if { $corner == "SS" } {
   write_abstract_lef -bloat_occupied_layers $::env(SLICE_OUT)/spmv_slice.lef
 
