@@ -192,7 +192,7 @@ def matches(chain_index, delay, parity):
     return True
 
 
-# Judge each chain: the pattern leaves after exactly its length, with its parity, and at no other delay
+# Judge each chain by the delay and parity with which the pattern leaves
 misses = []
 for index, chain in enumerate(chains):
     length = chain["length"]

@@ -8,10 +8,6 @@ import odb
 FILL_PATTERN = re.compile(r"^(FILLER|DECAP)")
 
 
-class CheckFailure(Exception):
-    pass
-
-
 def fail(check, text):
     print(f"{check}: FAIL, {text}")
     sys.exit(1)
