@@ -40,3 +40,15 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "outside reset pins, asserted asynchronously and released through reset synchronizers"
+
+# Power comes from a bench run chosen by variables, over the window its FIGURE lines mark:
+# the sustained workload by default, and the idle and 40% duty runs for the power ratios.
+[vars]
+workload = "workload"
+power_from = "workload_start_ns"
+power_to = "workload_end_ns"
+
+[power]
+workload = "test=$workload"
+from_ns = "$power_from"
+to_ns = "$power_to"

@@ -34,6 +34,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis; the RTL ties the scan outputs low"
 
-# power from the engine bench's sustained workload, where the slice stands as dut.u_slice_0
+# Power comes from a bench run chosen by variables, over the window its FIGURE lines mark:
+# the sustained workload by default, and the idle and 40% duty runs for the power ratios.
+[vars]
+workload = "workload"
+power_from = "workload_start_ns"
+power_to = "workload_end_ns"
+
 [power]
-workload = "test=workload"
+workload = "test=$workload"
+from_ns = "$power_from"
+to_ns = "$power_to"
