@@ -24,9 +24,13 @@ include flow/spmv_slice.mk
 -include scripts/checks.mk
 
 # function checks on both levels
-check-function:
-	$(SIGNOFF) run signoff/spmv_slice.toml --only lock,design,bench --out build/signoff/ci_slice_function
-	$(SIGNOFF) run signoff/spmv_engine.toml --only lock,design,bench,mutants --out build/signoff/ci_engine_function
+check-function: check-function-slice check-function-engine
+
+check-function-slice:
+	$(SIGNOFF) run signoff/spmv_slice.toml --only lock,design,bench -j 2 --out build/signoff/ci_slice_function
+
+check-function-engine:
+	$(SIGNOFF) run signoff/spmv_engine.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_engine_function
 
 # placement gate: legal cells and macros, every supply pin on a net, one grid a supply
 check-place: $(SLICE_RESULTS)/3_place.odb
