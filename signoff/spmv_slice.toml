@@ -19,6 +19,11 @@ sdc = ["constraints/spmv_slice.shift.sdc"]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
 
+# The engine's y RAMs stand in the bench that tests the slice where it stands.
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
 # Give the slice's ports 40% of the period outside in both modes, the share of a
 # top-to-slice path that the engine leaves to each side.
 [[timing.port]]
