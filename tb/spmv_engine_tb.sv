@@ -710,75 +710,64 @@ module spmv_engine_tb;
     return -1;
   endfunction
 
-  // Give the last row of every slice one nonzero more than the stream carries
-  task automatic lengthen_last_rows();
-    bit [SLICES-1:0] done;
-    done = '0;
+  // Give a slice's last row one nonzero more than the stream carries
+  task automatic lengthen_last_row(input int slice);
     for (int beat = counts[2] - 1; beat >= 0; beat--)
-      for (int field = 7; field >= 0; field--) begin
+      for (int field = 2 * slice + 1; field >= 2 * slice; field--) begin
         logic [15:0] code;
         code = rl_source.beats[beat][16*field +: 16];
-        if (!done[field / 2] && !code[15] && code[11:0] >= 12'd1 && code[11:0] < 12'h800) begin
+        if (!code[15] && code[11:0] >= 12'd1 && code[11:0] < 12'h800) begin
           rl_source.beats[beat][16*field +: 16] = code + 16'd1;
-          done[field / 2] = 1'b1;
+          return;
         end
       end
-    if (done != '1)
-      fail({case_name, ": a slice has no row to lengthen"});
+    fail($sformatf("%s: slice %0d has no row to lengthen", case_name, slice));
   endtask
 
   // Turn a padding lane after a slice's last row in the pass's last beat into a nonzero
-  task automatic unpad_after_last_row();
+  task automatic unpad_after_last_row(input int slice);
     int beat;
+    int last_used;
     beat = counts[1] - 1;
-    for (int slice = 0; slice < SLICES; slice++) begin
-      int last_used;
-      last_used = -1;
-      for (int lane = 0; lane < LANES; lane++)
-        if (!nz_source.beats[beat][48*(LANES*slice + lane) + 47])
-          last_used = lane;
-      if (last_used < LANES - 1) begin
-        int lane;
-        lane = LANES * slice + last_used + 1;
-        nz_source.beats[beat][48*lane +: 48] = {1'b0, 15'd0, 32'h3F80_0000};
-        $display("[%t] nonzero beat %0d lane %0d: padding becomes a nonzero", $realtime, beat, lane);
-        return;
-      end
-    end
-    fail({case_name, ": no padding after the last row in the last beat"});
+    last_used = -1;
+    for (int lane = 0; lane < LANES; lane++)
+      if (!nz_source.beats[beat][48*(LANES*slice + lane) + 47])
+        last_used = lane;
+    if (last_used == LANES - 1)
+      fail($sformatf("%s: slice %0d has no padding after its last row in the last beat", case_name, slice));
+    nz_source.beats[beat][48*(LANES*slice + last_used + 1) +: 48] = {1'b0, 15'd0, 32'h3F80_0000};
   endtask
 
-  // Put a code into an unused row-length field at or after a beat
-  task automatic replace_unused_field(input int from_beat, input logic [15:0] code);
+  // Put a code into one of a slice's unused row-length fields
+  task automatic replace_unused_field(input int slice, input int from_beat, input logic [15:0] code);
     for (int beat = from_beat; beat < counts[2]; beat++)
-      for (int field = 0; field < 8; field++)
+      for (int field = 2 * slice; field <= 2 * slice + 1; field++)
         if (rl_source.beats[beat][16*field +: 16] == 16'h8000) begin
           rl_source.beats[beat][16*field +: 16] = code;
-          $display("[%t] row-length beat %0d field %0d: unused becomes 0x%04h", $realtime, beat, field, code);
           return;
         end
-    fail({case_name, ": no unused row-length field"});
+    fail($sformatf("%s: slice %0d has no unused row-length field", case_name, slice));
   endtask
 
-  // Add a row of one nonzero after every slice's last entry of the pass
-  task automatic add_rows_after_last();
-    bit [SLICES-1:0] seen;
-    bit [SLICES-1:0] done;
-    seen = '0;
-    done = '0;
+  // Add a row of one nonzero in the first unused field after a slice's last entry of the pass
+  task automatic add_row_after_last(input int slice);
+    int unused_beat;
+    int unused_field;
+    unused_beat = -1;
+    unused_field = -1;
     for (int beat = counts[2] - 1; beat >= 0; beat--)
-      for (int field = 7; field >= 0; field--) begin
-        logic [15:0] code;
-        code = rl_source.beats[beat][16*field +: 16];
-        if (code == 16'h8000 && !seen[field / 2] && !done[field / 2]) begin
-          rl_source.beats[beat][16*field +: 16] = 16'h0001;
-          done[field / 2] = 1'b1;
+      for (int field = 2 * slice + 1; field >= 2 * slice; field--) begin
+        if (rl_source.beats[beat][16*field +: 16] == 16'h8000) begin
+          unused_beat = beat;
+          unused_field = field;
         end
-        if (code != 16'h8000)
-          seen[field / 2] = 1'b1;
+        else begin
+          if (unused_beat < 0)
+            fail($sformatf("%s: slice %0d has no unused field after its last entry", case_name, slice));
+          rl_source.beats[unused_beat][16*unused_field +: 16] = 16'h0001;
+          return;
+        end
       end
-    if (done != '1)
-      fail({case_name, ": a slice has no unused field after its last entry"});
   endtask
 
   task automatic wait_for_passes(input int passes, input string reason);
@@ -1035,49 +1024,51 @@ module spmv_engine_tb;
     enable_engine();
     run_case("short", BACK_TO_BACK, BACK_TO_BACK, BACK_TO_BACK);
 
-    // Broken streams that must raise ORDER
-    begin_phase("apb: ORDER from malformed row-length codes in unused fields, y checked");
-    load_case("dr2");
-    replace_unused_field(0, 16'h8002);
-    replace_unused_field(counts[2] / 2, 16'h0801);
-    start_case(BACK_TO_BACK, BACK_TO_BACK, BACK_TO_BACK);
-    finish_case(1'b0);
-    expect_register(ERROR, 32'h2, "ERROR after malformed row-length codes");
-    expect_register(PASS_COUNT, total_passes[31:0], "PASS_COUNT after malformed row-length codes");
-    expect_register(NZ_COUNT, total_lanes[31:0], "NZ_COUNT after malformed row-length codes");
-    expect_register(Y_COUNT, total_y[31:0], "Y_COUNT after malformed row-length codes");
-    recover_with_core_reset();
-    enable_engine();
+    // Broken streams that must raise ORDER, one slice at a time
+    for (int slice = 0; slice < SLICES; slice++) begin
+      begin_phase($sformatf("apb: ORDER from malformed row-length codes of slice %0d in unused fields, y checked", slice));
+      load_case("dr2");
+      replace_unused_field(slice, 0, 16'h8002);
+      replace_unused_field(slice, counts[2] / 2, 16'h0801);
+      start_case(BACK_TO_BACK, BACK_TO_BACK, BACK_TO_BACK);
+      finish_case(1'b0);
+      expect_register(ERROR, 32'h2, "ERROR after malformed row-length codes");
+      expect_register(PASS_COUNT, total_passes[31:0], "PASS_COUNT after malformed row-length codes");
+      expect_register(NZ_COUNT, total_lanes[31:0], "NZ_COUNT after malformed row-length codes");
+      expect_register(Y_COUNT, total_y[31:0], "Y_COUNT after malformed row-length codes");
+      recover_with_core_reset();
+      enable_engine();
 
-    begin_phase("apb: ORDER from a nonzero lane after the end of the pass, taken as padding, y checked");
-    load_case("dr2");
-    unpad_after_last_row();
-    start_case(BACK_TO_BACK, BACK_TO_BACK, BACK_TO_BACK);
-    finish_case(1'b0);
-    expect_register(ERROR, 32'h2, "ERROR after a nonzero lane after the last row");
-    expect_register(PASS_COUNT, total_passes[31:0], "PASS_COUNT after a nonzero lane after the last row");
-    recover_with_core_reset();
-    enable_engine();
+      begin_phase($sformatf("apb: ORDER from a nonzero lane of slice %0d after the end of the pass, y checked", slice));
+      load_case("dr2");
+      unpad_after_last_row(slice);
+      start_case(BACK_TO_BACK, BACK_TO_BACK, BACK_TO_BACK);
+      finish_case(1'b0);
+      expect_register(ERROR, 32'h2, "ERROR after a nonzero lane after the last row");
+      expect_register(PASS_COUNT, total_passes[31:0], "PASS_COUNT after a nonzero lane after the last row");
+      recover_with_core_reset();
+      enable_engine();
 
-    begin_phase("apb: ORDER from a row still open in every slice at the end of the pass, the pass still ends");
-    load_case("dr2");
-    lengthen_last_rows();
-    y_check.skip_check();
-    start_case(BACK_TO_BACK, BACK_TO_BACK, BACK_TO_BACK);
-    wait_for_error(32'h2, "a row longer than its nonzeros");
-    wait_for_passes(1, "a row longer than its nonzeros");
-    recover_with_core_reset();
-    enable_engine();
+      begin_phase($sformatf("apb: ORDER from a row of slice %0d still open at the end of the pass", slice));
+      load_case("dr2");
+      lengthen_last_row(slice);
+      y_check.skip_check();
+      start_case(BACK_TO_BACK, BACK_TO_BACK, BACK_TO_BACK);
+      wait_for_error(32'h2, "a row longer than its nonzeros");
+      wait_for_passes(1, "a row longer than its nonzeros");
+      recover_with_core_reset();
+      enable_engine();
 
-    begin_phase("apb: ORDER from a row entry in place of the end of the pass in every slice, the pass still ends");
-    load_case("workload");
-    add_rows_after_last();
-    y_check.skip_check();
-    start_case(BACK_TO_BACK, BACK_TO_BACK, BACK_TO_BACK);
-    wait_for_error(32'h2, "a row entry in place of the end of the pass");
-    wait_for_passes(1, "a row entry in place of the end of the pass");
-    recover_with_core_reset();
-    enable_engine();
+      begin_phase($sformatf("apb: ORDER from a row entry of slice %0d in place of the end of the pass", slice));
+      load_case("workload");
+      add_row_after_last(slice);
+      y_check.skip_check();
+      start_case(BACK_TO_BACK, BACK_TO_BACK, BACK_TO_BACK);
+      wait_for_error(32'h2, "a row entry in place of the end of the pass");
+      wait_for_passes(1, "a row entry in place of the end of the pass");
+      recover_with_core_reset();
+      enable_engine();
+    end
 
     begin_phase("apb: clean case after the broken streams");
     run_case("short", BACK_TO_BACK, BACK_TO_BACK, BACK_TO_BACK);
