@@ -4,7 +4,8 @@ include flow/common/flow.mk
 SLICE_BUILD ?= build/spmv_slice
 SLICE_CONFIG = flow/spmv_slice/config.mk
 SLICE_RESULTS = $(SLICE_BUILD)/results/asap7/spmv_slice/base
-SLICE_ORFS = $(call orfs,$(SLICE_CONFIG),$(SLICE_BUILD)) $(if $(SLICE_RTL_FILES),SLICE_RTL_FILES='$(SLICE_RTL_FILES)')
+SLICE_THREADS = 6
+SLICE_ORFS = $(call orfs,$(SLICE_CONFIG),$(SLICE_BUILD),$(SLICE_THREADS)) $(if $(SLICE_RTL_FILES),SLICE_RTL_FILES='$(SLICE_RTL_FILES)')
 SLICE_RTL = $(or $(SLICE_RTL_FILES),$(shell python3 -c \
 	'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/spmv_slice.json))
 
@@ -76,3 +77,74 @@ slice-check-bad: $(SLICE_RESULTS)/3_place.odb
 # Picture of the placed slice
 slice-image: $(SLICE_RESULTS)/3_place.odb
 	openroad -python -no_splash -exit flow/common/layout_image.py $< runs/spmv_slice_placed.png
+
+# Stages from the clock tree on read the finishing settings over the placement's
+SLICE_FINISH_CONFIG = flow/spmv_slice/finish.mk
+SLICE_ORFS_FINISH = $(call orfs,$(SLICE_FINISH_CONFIG),$(SLICE_BUILD),$(SLICE_THREADS)) \
+	$(if $(SLICE_RTL_FILES),SLICE_RTL_FILES='$(SLICE_RTL_FILES)')
+SLICE_LOGS = $(SLICE_BUILD)/logs/asap7/spmv_slice/base
+SLICE_COUNT = openroad -python -no_splash -exit flow/common/cell_count.py
+SLICE_FINISH_FILES = $(SLICE_CONFIG) $(SLICE_FINISH_CONFIG) flow/spmv_slice/layout.mk \
+	flow/spmv_slice/flow.sdc constraints/spmv_slice.func.sdc flow/spmv_slice/figures.tcl flow/common/rc.tcl
+
+.PHONY: slice-cts slice-grt slice-route slice-final slice-views
+
+# Clock tree, timing repair after it, and the SLVT share
+$(SLICE_BUILD)/cts.stamp: $(SLICE_RESULTS)/3_place.odb FORCE
+	@$(FLOW_STAMP) $@ --files $(SLICE_RESULTS)/3_place.odb $(SLICE_FINISH_FILES) \
+		flow/spmv_slice/cts_pre.tcl flow/spmv_slice/ram_row_nets.tcl flow/spmv_slice/cts_post.tcl --values '$(FLOW_DONT_USE)'
+
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_BUILD)/cts.stamp
+	$(SLICE_ORFS_FINISH) do-cts
+	$(SLICE_COUNT) $@ $(SLICE_BUILD)/cts_count.json
+	grep -h '^figures' $(SLICE_LOGS)/4_1_cts.log
+
+slice-cts: $(SLICE_RESULTS)/4_cts.odb
+
+# Global route with repair on its parasitics
+$(SLICE_BUILD)/grt.stamp: $(SLICE_RESULTS)/4_cts.odb FORCE
+	@$(FLOW_STAMP) $@ --files $(SLICE_RESULTS)/4_cts.odb $(SLICE_FINISH_FILES) \
+		flow/spmv_slice/grt_pre.tcl flow/spmv_slice/grt_post.tcl --values '$(FLOW_DONT_USE)'
+
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_BUILD)/grt.stamp
+	$(SLICE_ORFS_FINISH) do-grt
+	$(SLICE_COUNT) $@ $(SLICE_BUILD)/grt_count.json
+	grep -h '^figures\|GRT-0096\|GRT-0118\|GRT-0119' $(SLICE_LOGS)/5_1_grt.log
+
+slice-grt: $(SLICE_RESULTS)/5_1_grt.odb
+
+# Detailed route, its antenna check and filler cells
+$(SLICE_BUILD)/route.stamp: $(SLICE_RESULTS)/5_1_grt.odb FORCE
+	@$(FLOW_STAMP) $@ --files $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_FINISH_FILES) --values '$(FLOW_DONT_USE)'
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_BUILD)/route.stamp
+	$(SLICE_ORFS_FINISH) do-route
+	grep -h 'DRT-0199\|ANT-0002\|GRT-' $(SLICE_LOGS)/5_2_route.log | tail -n 5
+
+slice-route: $(SLICE_RESULTS)/5_route.odb
+
+# Final database and GDS
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb
+	$(SLICE_ORFS_FINISH) do-finish
+	$(SLICE_ORFS_FINISH) do-gds
+	$(SLICE_COUNT) $(SLICE_RESULTS)/6_final.odb $(SLICE_BUILD)/final_count.json
+
+slice-final: $(SLICE_RESULTS)/6_final.gds
+
+# Hand-off views, one OpenROAD session a corner: LEF, Liberty, netlist and SPEF
+SLICE_VIEWS = $(SLICE_BUILD)/views
+SLICE_VIEW_CORNERS = slow typical fast
+
+$(SLICE_BUILD)/views.stamp: $(SLICE_RESULTS)/6_final.gds FORCE
+	@$(FLOW_STAMP) $@ --files $(SLICE_RESULTS)/6_final.odb $(SLICE_FINISH_FILES) flow/spmv_slice/views.tcl
+
+$(SLICE_VIEWS)/spmv_slice.lef: $(SLICE_BUILD)/views.stamp
+	mkdir -p $(SLICE_VIEWS)
+	for corner in $(SLICE_VIEW_CORNERS); do \
+		$(SLICE_ORFS_FINISH) run CORNERS=$$corner SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) \
+			RUN_SCRIPT=$(abspath flow/spmv_slice/views.tcl) RUN_LOG_NAME_STEM=7_views_$$corner \
+			>/dev/null || exit 1; \
+		grep -h '^views' $(SLICE_LOGS)/7_views_$$corner.log; \
+	done
+
+slice-views: $(SLICE_VIEWS)/spmv_slice.lef

@@ -1,0 +1,36 @@
+# spmv_slice settings from the clock tree on
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# Corners
+# Repair sees both corners, with the x RAMs' typical view in each.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SLICE_FLOW_SDC = $(PROJECT_DIR)/flow/spmv_slice/flow.sdc
+
+# Repair
+# The engine's flat timing reads hold inside the slice 4 to 6 ps worse than the slice alone.
+export HOLD_SLACK_MARGIN = 10
+# SLVT stays open to repair while its share, reported after each stage, is under
+# the limit. Barring it also bars upsizing the SLVT cells that synthesis chose.
+export SLICE_REPAIR_DONT_USE =
+export SLICE_SLVT_LIMIT = 32
+
+# Clock tree
+export SLICE_CLOCK_GATE = u_slice_gate/u_icg
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SLICE_RAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export SLICE_SPLIT_BUFFER = BUFx2_ASAP7_75t_R
+export SLICE_MOUTH_OFFSET = 1.38
+export SLICE_UNGATED_TOLERANCE = 10
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/spmv_slice/cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/spmv_slice/cts_post.tcl
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/spmv_slice/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/spmv_slice/grt_post.tcl
+
+# Detailed route and finishing
+export SLICE_VIEWS_SDC = $(PROJECT_DIR)/flow/spmv_slice/views.sdc
