@@ -43,9 +43,12 @@ check-place-bad: $(SLICE_RESULTS)/3_place.odb
 	! DATABASE=build/ci/place_bad.odb openroad -no_splash -exit flow/ci/place_checks.tcl
 
 # early sign-off: the slice's placed database, the engine's synthesized netlist
-check-early: $(SLICE_RESULTS)/3_place.odb $(ENGINE_BUILD)/synth.v
-	$(SIGNOFF) run signoff/spmv_slice.toml --early $(SLICE_RESULTS)/3_place.odb --out build/signoff/ci_slice_early
-	$(SIGNOFF) run signoff/spmv_engine.toml --early $(ENGINE_BUILD)/synth.v --out build/signoff/ci_engine_early
+# The engine's synthesis reads the slice's abstract, written from the placed slice first.
+check-early: $(SLICE_RESULTS)/3_place.odb
+	$(MAKE) engine-slice-abstract
+	$(MAKE) engine-synth
+	$(SIGNOFF) run signoff/spmv_slice.toml --early $(SLICE_RESULTS)/3_place.odb -j 4 --out build/signoff/ci_slice_early
+	$(SIGNOFF) run signoff/spmv_engine.toml --early $(ENGINE_BUILD)/synth.v -j 4 --out build/signoff/ci_engine_early
 
 check-floorplan: slice-check check-place
 
