@@ -1,5 +1,6 @@
 # Picture of a placed level
-# Run as: openroad -python -no_splash -exit layout_image.py DATABASE PNG
+# Run as: openroad -python -no_splash -exit layout_image.py DATABASE PNG [CONGESTION_REPORT]
+import re
 import struct
 import sys
 import zlib
@@ -8,7 +9,8 @@ import odb
 
 WIDTH = 900
 COLOURS = {"macro": (150, 150, 160), "logic": (70, 110, 200), "flop": (220, 140, 30),
-           "gate": (200, 30, 30), "tap": (200, 200, 200), "strap": (230, 200, 90), "pin": (0, 150, 0)}
+           "gate": (200, 30, 30), "tap": (200, 200, 200), "strap": (230, 200, 90), "pin": (0, 150, 0),
+           "overflow": (255, 0, 255)}
 
 database = odb.read_db(odb.dbDatabase.create(), sys.argv[1])
 if database is None:
@@ -58,6 +60,16 @@ for bterm in block.getBTerms():
     if bterm.getSigType() not in ("POWER", "GROUND"):
         for pin in bterm.getBPins():
             fill(pin.getBBox(), COLOURS["pin"])
+
+# Mark the global router's overflowed cells of the routing grid
+if len(sys.argv) > 3:
+    text = open(sys.argv[3]).read()
+    marked = 0
+    for box in re.findall(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", text):
+        x0, y0, x1, y1 = (round(float(value) * block.getDbUnitsPerMicron()) for value in box)
+        fill(odb.Rect(x0, y0, x1, y1), COLOURS["overflow"])
+        marked += 1
+    print(f"layout_image: marked {marked} overflowed routing cells from {sys.argv[3]}")
 
 # Write the PNG
 raw = b"".join(b"\x00" + bytes(row) for row in pixels)
