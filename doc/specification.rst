@@ -454,7 +454,7 @@ centre, where the engine-level gate sits, and enters each slice at its north edg
        at most
      - one ``spmv_slice`` each
    * - north band
-     - above the slices, about 5 um
+     - above the slices, 8.1 um
      - nonzero and row-length registers above their slices, the x loader and the x
        broadcast's repeaters and pipeline registers, pipeline registers on every path from a
        slice to the west column
@@ -477,8 +477,31 @@ Sizes
 ~~~~~
 
 Utilization counts every standard cell and every RAM over the core: 54% in a slice and
-52% at the engine, slices included. The sizes below are recomputed from each synthesis and
-recorded with the runs.
+52% at the engine, slices included. The sizes follow from the frozen netlists (commit
+95d7e81) and are recomputed by the flow from each synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - From the netlist
+     - Outline
+   * - ``spmv_slice``
+     - 52,783 cells (6,888 um2) with 20% growth for scan, tree and repair, and eight x RAMs
+       (11,236 um2)
+     - core 196.02 x 184.41 um, die 198.18 x 186.57 um
+   * - ``spmv_engine``
+     - four slices, the top's cells and eight y RAMs
+     - core 862.7 x 194.7 um, die 864.9 x 196.8 um (4.39 to 1)
+
+The slice's width is not set by its RAM row, which needs 174.85 um (four pairs of
+2 x 16.72 um around a 7.56 um pin channel, three gaps and two edges). It is set so that
+the engine comes near 4.5 to 1: a west column of about 56 um, four slices and three
+channels of 4 um give 852 um against a height of the slice plus an 8.1 um north band.
+The north band grew from the planned 5 um because the pipeline registers and repeaters
+that run along the strip did not fit in 5 um (see the engine's placement record). The
+engine's utilization is then 48.3%, under the 52% target, because the slice row, not the
+area, sets the strip's width.
 
 Throughput
 ----------
@@ -486,3 +509,17 @@ Throughput
 The engine sustains 16 nonzeros a cycle (12 with three lanes) for rows of four or more
 nonzeros, lost only at pass ends and where the two-block rule holds a slice. Shorter rows
 are limited by the result port of one result a slice a cycle.
+
+Verification
+------------
+
+The Python reference model (``model/engine.py``) executes the three streams as this
+document describes and is bit-exact. Its stream writer (``model/stream_writer.py``) turns a
+matrix into streams, and ``make cases`` writes the test cases in tests/cases. The engine
+testbench, written from this document and the interface document, checks every y word
+against the model's and runs eleven cases. Its ``workload`` run gives the throughput figure
+and the activity for full-load power, and its ``idle`` and ``duty40`` runs give the other
+two power points. Each finding of the design review names the run that covers it.
+
+The RTL is frozen at commit 95d7e81. A later change to it needs a reason from a report, a
+review finding or a failing test, named in its commit.
