@@ -8,3 +8,5 @@ slice synthesis (first),,,,,,6888.4
 "engine placement, real slice abstract, 5 um band (func SS, not legalized)",-147.8,-260.4,,0.238,,
 "engine detailed placement, second, 8.1 um band (func SS, ideal clock)",-34.2,-129.8,20.0,0.0983,,3809.5
 "engine detailed placement, second, 8.1 um band (shift SS, ideal clock)",331.7,0.0,22.2,0.0983,,3809.5
+"engine detailed placement, third, slice abstract after its tree (func SS, ideal clock)",-148.5,-1405.2,19.1,0.0925,,3801.0
+"engine detailed placement, third, slice abstract after its tree (shift SS, ideal clock)",354.7,0.0,20.1,0.0925,,3801.0

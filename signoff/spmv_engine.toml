@@ -1,4 +1,4 @@
-include = "signoff/spmv_engine.limits.toml"
+include = ["signoff/spmv_engine.limits.toml", "signoff/spmv_engine.bumps.toml"]
 design = "designs/spmv_engine.json"
 patience = 4
 
