@@ -10,3 +10,9 @@ slice synthesis (first),,,,,,6888.4
 "engine detailed placement, second, 8.1 um band (shift SS, ideal clock)",331.7,0.0,22.2,0.0983,,3809.5
 "engine detailed placement, third, slice abstract after its tree (func SS, ideal clock)",-148.5,-1405.2,19.1,0.0925,,3801.0
 "engine detailed placement, third, slice abstract after its tree (shift SS, ideal clock)",354.7,0.0,20.1,0.0925,,3801.0
+"slice global route trial, 174.85 um core (stock layer adjustment, 30 iterations)",,,,18276,,7370.1
+"slice clock tree, first, 196 um core, SLVT barred from repair (slow setup, fast hold)",-20.3,-43.4,-36.3,,,8223.2
+"slice global route trial after the first tree (stock layer adjustment, 8 iterations)",,,,13836,,8223.2
+"slice clock tree, RTL d1d7d86, RAM row nets split (slow setup, fast hold)",3.5,0.0,9.7,,,8133.6
+"slice global route after the split (stock layer adjustment, stopped after 35 iterations)",,,,15432,,8133.6
+"slice global route trial, 14 um pin channels off the specification (8 iterations; slow setup, fast hold after the tree)",-11.1,-19.2,9.6,1349,,8027.5
