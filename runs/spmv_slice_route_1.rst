@@ -130,7 +130,10 @@ that leave:
      - 251
      - 251
 
-Two RAMs put 534 signal pins into one channel. The 256 write data bits must
+Most cells in a channel are buffers on the RAM pins (hold and repair
+buffers), and the read selection sits above the row, so every read bit leaves
+the channel: of the 508 nets that cross lane 1's mouth, 177 are driven from
+cells in the channel, and the others are write data and control entering it. Two RAMs put 534 signal pins into one channel. The 256 write data bits must
 enter it whatever is placed there, and even with all read selection inside
 the channel about 305 nets would cross its mouth, more than its 251 to 264
 tracks. The router therefore takes nets over the RAMs to the free M5 tracks
@@ -211,4 +214,7 @@ run was started and stopped once its layout and timing checks had failed for
 want of ``6_final.odb``. Port registers lie up to 75.7 ps (slow) and 58.9 ps
 (fast) from the mean arrival, against 5% of the period (58.8 ps), because the
 gate of the 256 x data registers has the deepest subtree. The clock slew at
-the typical corner was not measured.
+the typical corner was not measured. In this run the second RAM of each pair
+hung on the first one's clock buffer, since the search for the nearest tree
+net also walked through that buffer, so it sits behind two buffers. The stage
+now skips the RAMs' own buffers, which takes effect at the next tree run.

@@ -12,7 +12,8 @@ proc tree_nets { net } {
     lappend found $net
     foreach pin [$net getITerms] {
       set master [[$pin getInst] getMaster]
-      if { [$pin isInputSignal] && [regexp {^(BUF|INV|CLKBUF|HB)} [$master getName]] } {
+      if { [$pin isInputSignal] && [regexp {^(BUF|INV|CLKBUF|HB)} [$master getName]] \
+        && ![string match ram_clock_buffer_* [[$pin getInst] getName]] } {
         foreach output [[$pin getInst] getITerms] {
           if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
             lappend nets [$output getNet]
