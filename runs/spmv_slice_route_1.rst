@@ -209,9 +209,14 @@ Not done or not checked
 Detailed routing, antenna repair, fill, the GDS and the hand-off views were
 not reached, so ``make slice-final`` and ``make slice-views`` have not run and
 ``build/spmv_slice/views`` is empty. The engine's own abstract of the newest
-slice database (the tree) stands in for the views until then. A whole sign-off
-run was started and stopped once its layout and timing checks had failed for
-want of ``6_final.odb``. Port registers lie up to 75.7 ps (slow) and 58.9 ps
+slice database (the tree) stands in for the views until then.
+
+A whole sign-off run (``signoff run signoff/spmv_slice.toml --out
+build/signoff/spmv_slice_full -j 6``) gave SIGNOFF FAIL. Lock, design, bench,
+coverage and size passed, and the gate simulation passed on the synthesized
+netlist (49,447 cells). Mutants caught 25 of 30 (83.3%, at least 85%), and
+every check that reads the layout or the final netlist stopped for want of
+``6_final.odb``. Each miss stands in ``signoff/pending``. Port registers lie up to 75.7 ps (slow) and 58.9 ps
 (fast) from the mean arrival, against 5% of the period (58.8 ps), because the
 gate of the 256 x data registers has the deepest subtree. The clock slew at
 the typical corner was not measured. In this run the second RAM of each pair
