@@ -123,11 +123,11 @@ $(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_BUILD)/4_cts.stamp
 	@grep -h '^post_cts:' $(ENGINE_BACKEND_LOGS)/4_1_cts.log
 
 $(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb
-	$(call engine_backend,grt,do-5_1_grt)
+	$(call engine_backend,grt,do-5_1_grt SKIP_INCREMENTAL_REPAIR=1)
 	@grep -h 'GRT-0096\|Total wire\|^Total ' $(ENGINE_BACKEND_LOGS)/5_1_grt.log | tail -n 4
 
 $(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_1_grt.odb
-	$(call engine_backend,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc DETAILED_ROUTE_END_ITERATION=30)
+	$(call engine_backend,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc DETAILED_ROUTE_END_ITERATION=20)
 	@grep -h 'Number of violations' $(ENGINE_BACKEND_LOGS)/5_2_route.log | tail -n 1
 
 # The slice's GDS is merged into the engine's, so it must exist first

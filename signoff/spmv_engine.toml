@@ -23,11 +23,13 @@ model = ["sim/fakeram7_256x32.sv"]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
 
+# The engine is laid out with the views that make engine-slice-abstract wrote from the slice's
+# newest database; they give way to build/spmv_slice/views once the routed slice has them.
 [[macro]]
 name = "spmv_slice"
-lef = "build/spmv_slice/views/spmv_slice.lef"
+lef = "build/spmv_engine/slice/spmv_slice.lef"
 gds = "build/spmv_slice/results/asap7/spmv_slice/base/6_final.gds"
-lib = { slow = "build/spmv_slice/views/spmv_slice_slow.lib", typical = "build/spmv_slice/views/spmv_slice_typical.lib", fast = "build/spmv_slice/views/spmv_slice_fast.lib" }
+lib = { slow = "build/spmv_engine/slice/spmv_slice_slow.lib", typical = "build/spmv_engine/slice/spmv_slice_typ.lib", fast = "build/spmv_engine/slice/spmv_slice_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -7,7 +7,7 @@ if { [info commands ::stock_detailed_placement] == "" } {
   rename ::detailed_placement ::stock_detailed_placement
   proc ::detailed_placement { args } {
     if { [lsearch $args -max_displacement] < 0 } {
-      lappend args -max_displacement {100 20}
+      lappend args -max_displacement {200 50}
     }
     ::stock_detailed_placement {*}$args
   }

@@ -186,13 +186,11 @@ foreach entry $::engine_ram_clocks {
 
 estimate_parasitics -placement
 
-# Repair setup at SS, then hold at FF
-# Hold repair is held to 5% more cells, since the band cannot take more, and stops at that
-# limit (RSZ-0060) where skew is left, keeping what it inserted.
+# Repair setup at SS
+# Hold is not repaired here. After the leaves are balanced, 4,300 endpoints still miss hold by
+# up to 290 ps, and the north band could not take the 8,000 buffers that repair wanted: even
+# 1,300 of them left cells that the legalizer could not place.
 repair_timing_helper -setup
-if { [catch { repair_timing_helper -hold -max_buffer_percent 5 } message] } {
-  puts "post_cts: hold repair stopped: $message"
-}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
