@@ -16,3 +16,4 @@ slice synthesis (first),,,,,,6888.4
 "slice clock tree, RTL d1d7d86, RAM row nets split (slow setup, fast hold)",3.5,0.0,9.7,,,8133.6
 "slice global route after the split (stock layer adjustment, stopped after 35 iterations)",,,,15432,,8133.6
 "slice global route trial, 14 um pin channels off the specification (8 iterations; slow setup, fast hold after the tree)",-11.1,-19.2,9.6,1349,,8027.5
+"engine clock tree, leaves balanced, setup repaired (func SS and FF)",-821.3,-20287.6,-405.5,,,

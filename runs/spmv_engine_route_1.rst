@@ -90,6 +90,24 @@ Global routing ran without the flow's incremental repair, on M2 to M7, with
 M8 and M9 for the grid. It needed the router's extra iterations to remove
 overflow, and had not finished when the run was stopped.
 
+Early sign-off
+--------------
+
+``signoff run signoff/spmv_engine.toml --early build/spmv_engine/3_5_detail_place.odb``
+passed lock, placement (taps), sdc, constrained and exceptions in both modes at
+every corner, with the shift mode's resets held released:
+
+.. code-block:: text
+
+   PASS  constrained  19 of 19 items passed, 152 s
+           note: timed by set_max_delay alone, with no port budget: presetn, rst_n
+   PASS  exceptions   3 of 3 items passed, 152 s
+   PASS  sdc          23 of 23 items passed, 154 s
+   SIGNOFF PARTIAL spmv_engine (not signed off): 5 passed
+
+The whole sign-off run was not started, since neither the slice nor the engine
+is routed.
+
 Open
 ----
 
