@@ -49,6 +49,33 @@ hangs the y RAMs' clock pins on the nearest register leaf of ``engine_clk``.
 The constraints were read again with the tree built, so the port delays
 count from the registers' mean arrival, and setup was repaired at SS.
 
+Each mode and corner was then timed on 4_cts.odb in a session of its own, with
+the committed SDC, propagated clocks and placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS / TNS (ps)
+     - Hold WNS / TNS (ps)
+   * - func, SS
+     - -799.5 / -27,679.5
+     - -405.5 / -218,831.9
+   * - func, FF
+     - -234.7 / -445.5
+     - -342.0 / -207,643.0
+   * - shift, SS
+     - +420.7 / 0
+     - -160.5 / -2,019.2
+   * - shift, FF
+     - +697.7 / 0
+     - -106.6 / -1,437.1
+
+Most hold misses are functional paths (scan shift misses only 2 ns in all).
+The tree balances each slice's clock pin against the maximum latency of its
+view (507 ps at SS), while its earliest registers see 297 ps, so paths out of a
+slice arrive up to 210 ps early at the top's registers.
+
 .. list-table::
    :header-rows: 1
 
