@@ -29,6 +29,7 @@ export PRE_CTS_TCL = $(PROJECT_DIR)/flow/spmv_slice/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/spmv_slice/cts_post.tcl
 
 # Global route
+export SLICE_VERTICAL_ADJUSTMENT = 0.05
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/spmv_slice/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/spmv_slice/grt_post.tcl
 

@@ -39,3 +39,55 @@ foreach {left right} $rams {
 foreach name $rams {
   [$block findInst $name] setPlacementStatus FIRM
 }
+
+# Fence each pair's read selection into its pin channel. The logic from the RAMs'
+# read data to the lane's first registers narrows 256 bits to 32, so in the channel
+# it leaves the mouth's tracks to the write data, 32 read bits and the selects.
+set fence_halo [expr { round($::env(MACRO_ROWS_HALO_X) * $micron) }]
+set pair 0
+foreach { left right } $rams {
+  set nets {}
+  foreach name [list $left $right] {
+    foreach pin [[$block findInst $name] getITerms] {
+      if { [$pin isOutputSignal] && [$pin getNet] != "NULL" } {
+        lappend nets [$pin getNet]
+      }
+    }
+  }
+  set members {}
+  set seen {}
+  while { [llength $nets] } {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if { [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      set master [$inst getMaster]
+      if { ![$pin isInputSignal] || [$master isBlock] || [$master isSequential] \
+        || [dict exists $members [$inst getName]] } {
+        continue
+      }
+      dict set members [$inst getName] $inst
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  set left_box [[$block findInst $left] getBBox]
+  set right_box [[$block findInst $right] getBBox]
+  set region [odb::dbRegion_create $block read_select_$pair]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr { [$left_box xMax] + $fence_halo }] [$core yMin] \
+    [expr { [$right_box xMin] - $fence_halo }] [$left_box yMax]
+  set group [odb::dbGroup_create $region read_select_$pair]
+  foreach inst [dict values $members] {
+    $group addInst $inst
+  }
+  puts "Read selection of pair $pair: [dict size $members] cells fenced into its channel"
+  incr pair
+}

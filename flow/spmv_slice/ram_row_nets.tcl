@@ -55,11 +55,12 @@ proc pin_space { pin } {
   return [row_space [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
-# Split each signal net that reaches more than one space
+# Split each signal net that reaches more than one space, leaving clock nets to the tree
 set buffer_master [[ord::get_db] findMaster $::env(SLICE_SPLIT_BUFFER)]
 set mouth_y [expr { $row_top + round($::env(SLICE_MOUTH_OFFSET) * $micron) }]
 set split_nets 0
 set buffers 0
+set index 0
 foreach net [$block getNets] {
   if { [$net getSigType] != "SIGNAL" || [llength [$net getBTerms]] } {
     continue
@@ -68,6 +69,10 @@ foreach net [$block getNets] {
   set sinks {}
   foreach pin [$net getITerms] {
     set space [pin_space $pin]
+    if { [[$pin getMTerm] getName] in { CLK clk } } {
+      set sinks {}
+      break
+    }
     if { [$pin isOutputSignal] } {
       set driver_space $space
       if { [string match ICG* [[[$pin getInst] getMaster] getName]] } {
@@ -85,8 +90,11 @@ foreach net [$block getNets] {
   }
   foreach space $others {
     lassign [lindex $spaces $space] left right
-    set buffer [odb::dbInst_create $block $buffer_master "ram_row_buffer_$buffers"]
-    set branch [odb::dbNet_create $block "ram_row_net_$buffers"]
+    while { [$block findInst ram_row_buffer_$index] != "NULL" || [$block findNet ram_row_net_$index] != "NULL" } {
+      incr index
+    }
+    set buffer [odb::dbInst_create $block $buffer_master ram_row_buffer_$index]
+    set branch [odb::dbNet_create $block ram_row_net_$index]
     foreach pin [dict get $sinks $space] {
       $pin disconnect
       $pin connect $branch
