@@ -17,3 +17,5 @@ slice synthesis (first),,,,,,6888.4
 "slice global route after the split (stock layer adjustment, stopped after 35 iterations)",,,,15432,,8133.6
 "slice global route trial, 14 um pin channels off the specification (8 iterations; slow setup, fast hold after the tree)",-11.1,-19.2,9.6,1349,,8027.5
 "engine clock tree, leaves balanced, setup repaired (func SS and FF)",-821.3,-20287.6,-405.5,,,
+"slice clock tree, read selection fenced into the pin channels (slow setup, fast hold)",-45.0,-219.9,9.2,,,7974.8
+"slice global route trial, read selection fenced, M3 and M5 derated 5% (8 iterations)",,,,1418,,7974.8

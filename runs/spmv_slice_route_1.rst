@@ -3,9 +3,11 @@ Slice clock tree and global route
 
 This run took ``spmv_slice`` from a new floorplan through the clock tree and
 into global routing. It did not reach detailed routing: global routing
-overflows at the pin channels of the RAM row, and the cause lies in the
-channel's width, which the specification bounds. No GDS, hand-off view or
-complete sign-off came out of it.
+overflowed at the pin channels of the RAM row, whose mouths have fewer
+vertical tracks than the nets that leave them. With each pair's read
+selection fenced into its channel the overflow fell from 13,836 to 1,418,
+within the specification's channel width, but not to zero. No GDS, hand-off
+view or complete sign-off came out of it.
 
 The RTL is that of commit d1d7d86, built from a copy of ``rtl/`` in
 ``build/spmv_slice/rtl_d1d7d86`` (``make ... SLICE_RTL_FILES=...``), so that the
@@ -17,8 +19,9 @@ estimate.
 .. image:: spmv_slice_route.png
    :width: 400
 
-The picture shows the slice after the clock tree, with the global router's
-overflowed cells of the routing grid in magenta.
+The picture shows the slice after the clock tree with the read selection
+fenced into the channels, and the global router's overflowed cells of the
+routing grid in magenta.
 
 Floorplan
 ---------
@@ -161,10 +164,45 @@ leaving nets match their tracks (about 490 at the adjustment)::
     M5              627615         71411           11.38%             0 /  6 / 282
     Total          2787698        675489           24.23%             4 / 16 / 1349
 
-The pin channel of 6 to 8 um is therefore the cause, and its width is the
-specification's to change (or the read selection's structure, so that far
-fewer read nets leave a channel). Splitting the nets again after each repair,
-and a smaller adjustment on M3 and M5, are the next steps on the flow's side.
+The channel's mouth is therefore the cause.
+
+Read selection in the channels
+------------------------------
+
+The read selection of a pair is compact: tracing from the RAMs' read data to
+the lane's first registers finds 352 cells with 11 select inputs and 32
+outputs. The floorplan now fences those cells into their channel (an
+exclusive region between the pair, up to the RAMs' top), which also keeps all
+other cells out of it. The nets that leave a channel fell to 308 to 319 at
+placement (309 to 320 after the tree). Global routing now derates M3 and M5 by
+5% instead of the platform's 25%, which gives the mouths 317 to 334 tracks,
+and splits the RAM row's nets again first (53 nets after the tree, whose hold
+buffers had crossed the row).
+
+The fence lengthens the read paths. After the tree and repair::
+
+    [INFO RSZ-0032] Inserted 8406 hold buffers.
+    figures cts corner slow wns -45.0 tns -219.9 hold 18.1
+    figures cts corner fast wns 161.8 tns 0.0 hold 9.2
+    figures cts clock slow mean 496.8 min 429.0 max 544.6 port_register_off 67.7 at u_datapath/g_lane[0].u_lane/u_multiplier/sum_row_1[7]$_DFFE_PP_/CLK
+    figures cts clock fast mean 280.0 min 235.5 max 316.8 port_register_off 44.6 at u_datapath/g_lane[0].u_lane/u_multiplier/sum_row_1[7]$_DFFE_PP_/CLK
+    figures cts clock_slew_max 64.7 at u_datapath/g_lane[1].u_lane/g_bank[1].u_bank/u_ram/clk
+    figures cts cells 61003 slvt 15575 slvt_pct 25.5
+
+The same 8-iteration global route as the first tree's trial, with these
+settings, left about a tenth of the overflow, at the mouths of the two middle
+channels and of the gap between them::
+
+    M2              643101        184858           28.74%             1 /  0 / 119
+    M3             1066611        355902           33.37%             0 /  7 / 827
+    M4              653855        139007           21.26%             4 /  0 / 112
+    M5              762798        113203           14.84%             1 /  3 / 360
+    Total          3126365        792970           25.36%             6 / 10 / 1418
+
+This was a trial outside the flow's own global route stage, which has not run
+on this database. The middle channels carry 317 and 320 nets against about
+318 tracks, so they remain at their limit. An 8 um channel (the
+specification's widest) adds about 20 tracks to each.
 
 Figures
 -------
@@ -177,9 +215,11 @@ Figures
      - 196 um, first tree
      - 196 um, split nets
      - 14 um channels (trial)
+     - read selection fenced
    * - Core (um)
      - 174.85 x 206.82
      - 196.02 x 183.87
+     - 196.02 x 179.82
      - 196.02 x 179.82
      - 196.02 x 179.82
    * - Cells after the tree
@@ -187,27 +227,33 @@ Figures
      - 61,898
      - 63,224
      - 61,796
+     - 61,003
    * - SLVT share after the tree
      -
      - 25.6%
      - 24.5%
      - 25.2%
+     - 25.5%
    * - Setup WNS slow, hold fast, after the tree (ps)
      -
      - -20.3, -36.3
      - +3.5, +9.7
      - -11.1, +9.6
+     - -45.0, +9.2
    * - Global route overflow
      - 18,276 (30 iterations)
      - 13,836 (8 iterations)
      - 15,432 (stopped)
      - 1,349 (8 iterations)
+     - 1,418 (8 iterations)
 
 Not done or not checked
 -----------------------
 
-Detailed routing, antenna repair, fill, the GDS and the hand-off views were
-not reached, so ``make slice-final`` and ``make slice-views`` have not run and
+The next steps are the flow's own global route stage on the fenced database,
+the setup paths that the fence lengthened, and detailed routing. Detailed
+routing, antenna repair, fill, the GDS and the hand-off views were not
+reached, so ``make slice-final`` and ``make slice-views`` have not run and
 ``build/spmv_slice/views`` is empty. The engine's own abstract of the newest
 slice database (the tree) stands in for the views until then.
 
@@ -216,10 +262,14 @@ build/signoff/spmv_slice_full -j 6``) gave SIGNOFF FAIL. Lock, design, bench,
 coverage and size passed, and the gate simulation passed on the synthesized
 netlist (49,447 cells). Mutants caught 25 of 30 (83.3%, at least 85%), and
 every check that reads the layout or the final netlist stopped for want of
-``6_final.odb``. Each miss stands in ``signoff/pending``. Port registers lie up to 75.7 ps (slow) and 58.9 ps
-(fast) from the mean arrival, against 5% of the period (58.8 ps), because the
-gate of the 256 x data registers has the deepest subtree. The clock slew at
+``6_final.odb``. Each miss stands in ``signoff/pending``. Port registers lay up to 75.7 ps (slow) and 58.9 ps
+(fast) from the mean arrival in the second tree, against 5% of the period
+(58.8 ps), because the gate of the 256 x data registers had the deepest
+subtree, and up to 67.7 ps (slow) in the fenced one. The clock slew at
 the typical corner was not measured. In this run the second RAM of each pair
 hung on the first one's clock buffer, since the search for the nearest tree
 net also walked through that buffer, so it sits behind two buffers. The stage
-now skips the RAMs' own buffers, which takes effect at the next tree run.
+now skips the RAMs' own buffers, and the net split now also avoids net names
+left by buffers that repair removed (it stopped on such a name when first run
+a second time). Both changes came after the fenced tree was built, so the
+next ``make slice-cts`` builds it again.
