@@ -19,3 +19,4 @@ slice synthesis (first),,,,,,6888.4
 "engine clock tree, leaves balanced, setup repaired (func SS and FF)",-821.3,-20287.6,-405.5,,,
 "slice clock tree, read selection fenced into the pin channels (slow setup, fast hold)",-45.0,-219.9,9.2,,,7974.8
 "slice global route trial, read selection fenced, M3 and M5 derated 5% (8 iterations)",,,,1418,,7974.8
+"engine global route, no repair (stopped in extra iteration 19 of 30, overflow left)",,,,not written,,

@@ -114,8 +114,13 @@ Global route
 ------------
 
 Global routing ran without the flow's incremental repair, on M2 to M7, with
-M8 and M9 for the grid. It needed the router's extra iterations to remove
-overflow, and had not finished when the run was stopped.
+M8 and M9 for the grid, and with 2,690 clock nets. The first pass left overflow,
+and the router's extra iterations slowed from one to five minutes each. After
+40 minutes it had reached the 19th of 30, and it was stopped there, so no
+overflow figure was written. The north band now holds the inbound registers,
+the x broadcast, the tree's 1,613 balancing buffers and its delay chains, and
+its M2 to M5 tracks are the likely place of the overflow; the congestion map
+was not read.
 
 Early sign-off
 --------------
