@@ -61,5 +61,14 @@ check-four-state-bad:
 
 check: model-test check-four-state check-function check-floorplan check-early
 
+# every level to GDS, then sign-off and the project's own checks
+signoff: slice-final slice-views engine-final
+	$(SIGNOFF) run signoff/spmv_slice.toml --out build/signoff/spmv_slice
+	$(SIGNOFF) run signoff/spmv_engine.toml --out build/signoff/spmv_engine
+	$(MAKE) -k own-checks
+
+# hand-off views: the slice's LEF, Liberty, netlist and SPEF, and the engine's GDS
+views: slice-views engine-final
+
 clean:
 	rm -rf build/*
