@@ -38,7 +38,7 @@ $(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_BUILD)/floorplan.stamp
 slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
 
 # Placement: global placement, scan stitching, repair and detailed placement
-SLICE_PLACE_SCRIPTS = flow/common/scan_stitch.tcl flow/common/rc.tcl
+SLICE_PLACE_SCRIPTS = flow/common/scan_stitch.tcl flow/common/rc.tcl flow/spmv_slice/place_connect.tcl
 
 $(SLICE_BUILD)/place.stamp: $(SLICE_RESULTS)/2_floorplan.odb FORCE
 	@$(FLOW_STAMP) $@ --files $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_RESULTS)/2_floorplan.sdc \

@@ -29,5 +29,6 @@ export MAX_ROUTING_LAYER = M5
 # Placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/spmv_slice/place_connect.tcl
 export SCAN_MAX_LENGTH = 1000
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
