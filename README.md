@@ -62,8 +62,8 @@ The test command, which CI runs, is
 It runs the reference model's tests, the four-state reset run, `signoff` on both levels
 for the lock, the design description and the testbench (with mutants on the engine), the
 slice flow through placement with the floorplan and scan check and the placement gate, and
-sign-off's early run on each level. On this machine it took about 31 minutes with other
-runs going, against an aim of 20.
+sign-off's early run on each level. From a clean clone at commit e58555a it passed in
+27 minutes on this machine, against an aim of 20.
 
 | Command | What it does |
 |---|---|
