@@ -188,7 +188,7 @@ module spmv_engine_tb;
       fail($sformatf("watchdog: run exceeded %0d cycles; %s", CYCLE_LIMIT, stream_state()));
   end
 
-  // APB helpers
+  // APB accesses
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
                             output logic [31:0] read_data, output bit error, output bit dropped);
     apb.access(write, address, write_data, read_data, error, dropped);

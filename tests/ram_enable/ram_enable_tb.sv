@@ -231,7 +231,7 @@ module ram_enable_tb;
     end
   end
 
-  // APB helpers
+  // APB accesses
   task automatic write_register(input logic [11:0] address, input logic [31:0] value);
     logic [31:0] ignored;
     bit error;
