@@ -134,6 +134,15 @@ plusarg, and their results are in the README.
      - hang or wrong y
      - One-cycle ``bank_free`` pulses and one credit a bank in each slice.
      - ``short``, ``backpressure``
+   * - PD-1
+     - A RAM pair puts 534 signal pins into a pin channel of 7.56 um. The RAMs block M1 to
+       M4, so every net that leaves the channel needs an M3 or M5 track of its mouth: about
+       310 nets with the read selection inside the channel, against about 320 tracks. Global
+       routing of the slice overflowed by 1,418 at those mouths.
+     - no route
+     - Pin channels of 12 um, within the slice's planned width of 196 um, with the read
+       selection fenced into each channel.
+     - the slice's global and detailed route
 
 .. list-table:: Lesser findings
    :header-rows: 1

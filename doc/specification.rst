@@ -461,8 +461,13 @@ centre, where the engine-level gate sits, and enters each slice at its north edg
 
 Inside a slice, the eight x RAMs sit in a row along the south edge as four facing pairs,
 one pair a lane. The left RAM of a pair is MY and the right one R0, so both face a pin
-channel of 6 to 8 um that holds the lane's address, enable, write and read-select logic and
-the hold buffers that the RAM pins need. The lane's multiplier sits above its pair. The tree,
+channel of 12 um. The channel holds the pair's read selection, which narrows the 256 read
+bits to 32 before they leave it, and the RAMs' write data, address and enables enter it
+from above. A channel of 6 to 8 um, as first planned, does not route, because every net
+that leaves it must use one of the M3 and M5 tracks of its mouth (see the design review's
+physical findings). The RAMs are clocked about 80 ps ahead of the registers' mean arrival
+at the slow corner, which meets their 50 ps hold without a chain of buffers on every input
+and gives the read path the same time. The lane's multiplier sits above its pair. The tree,
 accumulator and result queue sit in the middle of the logic band, and the ingress queue and
 row-length unit along the north edge, next to the pins.
 
@@ -495,7 +500,8 @@ Utilization counts every standard cell and every RAM over the core: 54% in a sli
      - core 862.7 x 194.7 um, die 864.9 x 196.8 um (4.39 to 1)
 
 The slice's width is not set by its RAM row, which needs 174.85 um (four pairs of
-2 x 16.72 um around a 7.56 um pin channel, three gaps and two edges). It is set so that
+2 x 16.72 um around a 7.56 um pin channel, three gaps and two edges, or 192.5 um with
+12 um channels). It is set so that
 the engine comes near 4.5 to 1: a west column of about 56 um, four slices and three
 channels of 4 um give 852 um against a height of the slice plus an 8.1 um north band.
 The north band grew from the planned 5 um because the pipeline registers and repeaters

@@ -161,8 +161,8 @@ for left, right in zip(rams[0::2], rams[1::2]):
     if left.getOrient() != "MY" or right.getOrient() != "R0":
         miss(f"pair {left.getName()}, {right.getName()} is {left.getOrient()}, {right.getOrient()}, not MY, R0")
     gap = (right.getBBox().xMin() - left.getBBox().xMax()) / micron
-    if not 6.0 <= gap <= 8.0 or abs(gap - channel) > 0.1:
-        miss(f"pin channel of {left.getName()} is {gap:.2f} um, planned {channel} um within 6 to 8")
+    if not 6.0 <= gap <= 12.0 or abs(gap - channel) > 0.1:
+        miss(f"pin channel of {left.getName()} is {gap:.2f} um, planned {channel} um within 6 to 12")
 
 # Core width as planned, and each pair centred in its share of it under its lane's pins
 planned_width = float(settings["SLICE_CORE_WIDTH"])

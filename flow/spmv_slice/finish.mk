@@ -21,6 +21,11 @@ export SLICE_SLVT_LIMIT = 32
 export SLICE_CLOCK_GATE = u_slice_gate/u_icg
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SLICE_RAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+# The RAMs' clock leads the registers' mean arrival at the slow corner by this much (ps).
+# The buffer's delay and the wire's delay per um serve only to pick the tree net.
+export SLICE_RAM_CLOCK_LEAD = 80
+export SLICE_RAM_CLOCK_BUFFER_DELAY = 25
+export SLICE_RAM_CLOCK_WIRE_DELAY = 0.3
 export SLICE_SPLIT_BUFFER = BUFx2_ASAP7_75t_R
 export SLICE_MOUTH_OFFSET = 1.38
 export SLICE_UNGATED_TOLERANCE = 10
@@ -34,4 +39,5 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/spmv_slice/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/spmv_slice/grt_post.tcl
 
 # Detailed route and finishing
-export SLICE_VIEWS_SDC = $(PROJECT_DIR)/flow/spmv_slice/views.sdc
+# The x RAMs have a LEF and a model but no layout, so the GDS keeps them as empty cells.
+export GDS_ALLOW_EMPTY = fakeram.*

@@ -4,7 +4,7 @@
 export CORE_UTILIZATION_TARGET = 0.54
 export CORE_GROWTH = 0.20
 export SLICE_CORE_WIDTH = 196
-export SLICE_PIN_CHANNEL = 7.56
+export SLICE_PIN_CHANNEL = 11.988
 export SLICE_PAIR_GAP = 3.24
 export SLICE_RAM_EDGE = 0.54
 export SLICE_STRAP_WIDTH = 0.12
@@ -29,6 +29,8 @@ export MAX_ROUTING_LAYER = M5
 # Placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+# Cells that global placement leaves over a RAM must reach a channel or the logic band
+export DETAIL_PLACEMENT_ARGS = -max_displacement {500 200}
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/spmv_slice/place_connect.tcl
 export SCAN_MAX_LENGTH = 1000
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R

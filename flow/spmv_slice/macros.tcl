@@ -43,6 +43,9 @@ foreach name $rams {
 # Fence each pair's read selection into its pin channel. The logic from the RAMs'
 # read data to the lane's first registers narrows 256 bits to 32, so in the channel
 # it leaves the mouth's tracks to the write data, 32 read bits and the selects.
+# The fence is inclusive, so that the write, address and hold buffers of the RAM pins
+# can also sit in the channel. An exclusive one pushes them above the RAM row, up to
+# 84 um away, and the legalizer gives up on them.
 set fence_halo [expr { round($::env(MACRO_ROWS_HALO_X) * $micron) }]
 set pair 0
 foreach { left right } $rams {
@@ -81,7 +84,7 @@ foreach { left right } $rams {
   set left_box [[$block findInst $left] getBBox]
   set right_box [[$block findInst $right] getBBox]
   set region [odb::dbRegion_create $block read_select_$pair]
-  $region setRegionType EXCLUSIVE
+  $region setRegionType INCLUSIVE
   odb::dbBox_create $region [expr { [$left_box xMax] + $fence_halo }] [$core yMin] \
     [expr { [$right_box xMin] - $fence_halo }] [$left_box yMax]
   set group [odb::dbGroup_create $region read_select_$pair]
