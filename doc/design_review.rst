@@ -4,9 +4,10 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and were
 given only the requirements and the plan. Each finding below comes with a failing case that
 was worked through the plan's rules. A second reading of the plan added the cases R2-1 to
-R2-6. The specification carries every fix. A finding is closed when the bench run or flow
-run in its last column exists and passes. The bench runs are named by their ``+test``
-plusarg, and their results are in the README.
+R2-6. DR-19 comes from the engine's first clock-tree run (*Engine clock tree and first
+global route*) rather than from a reading of the plan. The specification carries every fix.
+A finding is closed when the bench run or flow run in its last column exists and passes. The
+bench runs are named by their ``+test`` plusarg, and their results are in the README.
 
 .. list-table:: Serious findings
    :header-rows: 1
@@ -134,6 +135,18 @@ plusarg, and their results are in the README.
      - hang or wrong y
      - One-cycle ``bank_free`` pulses and one credit a bank in each slice.
      - ``short``, ``backpressure``
+   * - DR-19
+     - After the engine's clock tree, the engine-level gate at the clock root takes its
+       enable in the same cycle from registers about 1.1 ns later on the tree and from the
+       inbound streams' pins, whose input delay counts from those registers. Setup at the
+       enable misses by 799.5 ps at SS and 234.7 ps at FF.
+     - timing miss
+     - The enable is the OR of two registers on the free clock, ``wake_q`` and ``open_q``.
+       A beat waiting at a pin sets ``wake_q``, and every inbound ready is registered from
+       the enable's next value, so a port takes a beat only in a cycle whose edge the gate
+       passes.
+     - all eleven bench runs, ``workload`` (figure ``nz_per_cycle``) and ``idle`` (wake
+       from idle) among them; timing in the engine's next clock-tree run
 
 .. list-table:: Lesser findings
    :header-rows: 1

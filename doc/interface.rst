@@ -12,6 +12,12 @@ The streams follow AXI4-Stream. A beat moves on the rising edge of ``clk`` that 
 ``tvalid`` and ``tready`` high. A ready output may fall or rise in any cycle, and the engine
 never takes back a beat it has shown on ``y_tvalid``.
 
+When the engine has been idle for a few cycles, the ready outputs of the three inbound
+streams are low. If a stream can take a beat, its ready then rises no later than the cycle
+after its ``tvalid`` rises, and the beat moves in that cycle. A source must therefore raise
+``tvalid`` without waiting for ``tready``, as AXI4-Stream requires. While work is in flight,
+and for a few cycles after, a ready does not wait for its ``tvalid``.
+
 .. list-table::
    :header-rows: 1
 
@@ -234,6 +240,9 @@ Where requests meet
      - the value in the ``clk`` cycle in which the engine takes the request
    * - ``CTRL.ENABLE`` cleared while a beat is offered
      - the beat moves only if ``tready`` was high in that cycle; readies then stay low
+   * - A beat offered while the engine is idle
+     - ``tready`` rises in the next cycle if the stream can take the beat, and the beat moves
+       then
    * - An x write and a nonzero read of one x bank
      - never meet: the x stream is taken only between passes, and ``nz_tready`` is low while
        a tile loads

@@ -402,6 +402,37 @@ what is idle inside the slice. At 40% input duty with spread bubbles the unit ga
 close, so the stage enables carry the power saving there. At least 92% of the flops sit
 behind a clock gate. Each gate has a test enable driven by ``scan_en``.
 
+The engine-level gate sits at the clock root, about a tree's latency ahead of the registers
+that the tree balances, so a path from those registers or from a stream pin cannot reach its
+enable in the same cycle. Its enable is therefore the OR of two registers on the free ``clk``
+and nothing else. The clock tree must give both registers a branch of their own near the
+gate, early enough for their path to the enable and late enough for the input delay of the
+stream pins that reach ``wake_q``. Both registers drive the enable alone, so their early
+clock adds no hold path to other registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - High
+   * - ``u_clock.wake_q``
+     - in the cycle after a stream port takes a beat, or after a beat waits at a port that
+       would take it with the gate open
+   * - ``u_clock.open_q``
+     - in the cycle after the core reset is asserted or a unit is active, and for
+       ``GATE_HOLD`` (8) further cycles after the last of these and after each cycle with
+       ``wake_q`` high
+
+Each inbound ready output is registered from the value that the enable takes in the next
+cycle, so a port takes a beat only in a cycle whose edge the gate passes. While the gate is
+closed the readies are low. When a beat waits at a port that could take it, ``wake_q`` is
+set, and in the next cycle the gate opens and ``tready`` rises. Waking from idle therefore
+costs one cycle, while with work in flight the gate stays open and the readies behave as
+without the gate. A beat offered while the engine is disabled, or at a port that could not
+take it anyway, does not open the gate. The hold covers the lag of the units' activity
+flags, up to four cycles for a slice's ``idle``. The enable register delays the gate's
+opening and closing alike by one cycle, so the gaps that the hold must bridge are unchanged.
+
 Scan
 ~~~~
 

@@ -4,10 +4,12 @@ module engine_clock #(
   parameter int HOLD_CYCLES = 8
 ) (
   input  logic             clk,
+  input  logic             reset_n,
   input  logic             reset,
   input  logic             scan_en,
-  input  logic             transfer,
+  input  logic             wake,
   input  logic [UNITS-1:0] unit_active,
+  output logic             open_next,
   output logic             gated_clk,
   output logic             busy
 );
@@ -16,6 +18,9 @@ module engine_clock #(
 
   logic                  active_q;
   logic [HOLD_WIDTH-1:0] hold_q;
+  logic                  open_held;
+  logic                  wake_q;
+  logic                  open_q;
   logic                  enable;
 
   // Collect the units' registered activity
@@ -31,15 +36,39 @@ module engine_clock #(
   // The hold covers the lag of the units' activity flags, the slices' idle included,
   // so that every beat and pulse inside the gated domain finds its next edge.
   always_ff @(posedge clk) begin
-    if (reset || transfer || active_q) begin
+    if (reset || wake || active_q) begin
       hold_q <= HOLD_WIDTH'(HOLD_CYCLES);
     end else if (hold_q != '0) begin
       hold_q <= hold_q - 1'b1;
     end
   end
 
-  // Open the gate during reset, for a transfer at a pin and while work is in flight
-  assign enable = reset || transfer || active_q || hold_q != '0;
+  // Note a beat taken or waiting at the pins
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      wake_q <= 1'b0;
+    end else begin
+      wake_q <= wake;
+    end
+  end
+
+  // Hold the gate open in reset, after a beat and while work is in flight
+  // The synchronizer's output opens the gate in the same edge that raises the stretched
+  // reset, so every cycle of the core reset reaches the gated domain.
+  assign open_held = !reset_n || reset || active_q || hold_q != '0;
+
+  always_ff @(posedge clk) begin
+    open_q <= open_held;
+  end
+
+  // Drive the enable from the two registers alone
+  // The gate sits at the clock root, about a tree's latency ahead of the other registers,
+  // so its enable must not come from their logic or from a pin in the same cycle. Both
+  // registers drive the enable and nothing else, so that an early clock branch for them
+  // adds no hold path. The readies are registered from open_next, so a port takes a beat
+  // only in a cycle whose edge the gate passes.
+  assign open_next = wake || open_held;
+  assign enable = wake_q || open_q;
 
   clock_gate u_engine_gate (
     .clk         (clk),

@@ -8,6 +8,7 @@ module nonzero_distributor #(
   input  logic                        reset,
   input  logic                        reset_n,
   input  logic                        enable,
+  input  logic                        gate_open_next,
 
   // nonzero stream
   input  logic                        nz_tvalid,
@@ -28,7 +29,7 @@ module nonzero_distributor #(
   output logic                        lanes_valid,
   output logic [SLICES*3-1:0]         lanes,
 
-  output logic                        transfer,
+  output logic                        wake,
   output logic                        active
 );
 
@@ -38,6 +39,8 @@ module nonzero_distributor #(
   logic                    enable_q;
   logic                    pass_lock_q;
   logic                    lock_next;
+  logic                    transfer;
+  logic                    want;
   logic [SLICES-1:0]       ready_q;
   logic [SLICES-1:0]       valid_q;
   logic [SLICES-1:0]       last_q;
@@ -51,7 +54,14 @@ module nonzero_distributor #(
   // Lock the stream from a pass's last beat until the next tile is written
   assign lock_next = pass_lock_q ? !tile_written : (transfer && nz_tlast);
 
+  // Take beats while enabled, unlocked and with room in every slice
+  assign want = enable_q && !lock_next && (&ready_q);
+
+  // Wake the engine gate for a beat taken now or one that waits for it
+  assign wake = transfer || (nz_tvalid && want);
+
   // Pipeline the slices' readies and the enable toward the pins
+  // Ready rises only for a cycle whose edge the gate passes.
   always_ff @(posedge free_clk) begin
     if (reset) begin
       enable_q <= 1'b0;
@@ -62,7 +72,7 @@ module nonzero_distributor #(
       enable_q <= enable;
       ready_q <= slice_ready;
       pass_lock_q <= lock_next;
-      tready_q <= enable_q && !lock_next && (&ready_q);
+      tready_q <= want && gate_open_next;
     end
   end
 

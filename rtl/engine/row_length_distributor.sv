@@ -9,6 +9,7 @@ module row_length_distributor #(
   input  logic                  reset,
   input  logic                  reset_n,
   input  logic                  enable,
+  input  logic                  gate_open_next,
 
   // row-length stream
   input  logic                  rl_tvalid,
@@ -30,7 +31,7 @@ module row_length_distributor #(
   output logic [SLICES*9-1:0]   block_rows,
 
   output logic                  order_error,
-  output logic                  transfer,
+  output logic                  wake,
   output logic                  active
 );
 
@@ -38,6 +39,8 @@ module row_length_distributor #(
 
   logic                    enable_q;
   logic                    tready_q;
+  logic                    transfer;
+  logic                    want;
   logic                    valid_q;
   logic                    last_q;
   logic [127:0]            data_q;
@@ -49,13 +52,19 @@ module row_length_distributor #(
   assign transfer = rl_tvalid && tready_q;
 
   // Take a beat only if every queue has room for it and for the beats in flight
+  assign want = enable_q && (&room);
+
+  // Wake the engine gate for a beat taken now or one that waits for it
+  assign wake = transfer || (rl_tvalid && want);
+
+  // Raise ready only for a cycle whose edge the gate passes
   always_ff @(posedge free_clk) begin
     if (reset) begin
       enable_q <= 1'b0;
       tready_q <= 1'b0;
     end else begin
       enable_q <= enable;
-      tready_q <= enable_q && (&room);
+      tready_q <= want && gate_open_next;
     end
   end
 

@@ -84,8 +84,10 @@ module spmv_engine #(
   localparam int COUNTED_BLOCKS = 4;
 
   // Cycles that the engine-level gate stays open after the last activity that it sees. It
-  // covers the two-cycle activity path and a slice idle output that lags its inputs by up
-  // to four cycles.
+  // covers the activity path, three cycles from a unit's flag through the activity register
+  // to the registered enable, and a slice idle output that lags its inputs by up to four
+  // cycles. The enable register delays the gate's opening and closing alike, so the gaps
+  // between activity flags that the hold bridges are those of the unregistered enable.
   localparam int GATE_HOLD = 8;
 
   logic                        core_reset_n;
@@ -95,10 +97,11 @@ module spmv_engine #(
   logic                        engine_clk;
   logic                        busy;
   logic                        enable;
+  logic                        gate_open_next;
 
-  logic                        nz_transfer;
-  logic                        rl_transfer;
-  logic                        x_transfer;
+  logic                        nz_wake;
+  logic                        rl_wake;
+  logic                        x_wake;
   logic                        nonzero_active;
   logic                        length_active;
   logic                        loader_active;
@@ -184,10 +187,12 @@ module spmv_engine #(
     .HOLD_CYCLES (GATE_HOLD)
   ) u_clock (
     .clk         (clk),
+    .reset_n     (core_reset_n),
     .reset       (core_reset),
     .scan_en     (scan_en),
-    .transfer    (nz_transfer || rl_transfer || x_transfer),
+    .wake        (nz_wake || rl_wake || x_wake),
     .unit_active ({nonzero_active, length_active, loader_active, collector_active, return_active}),
+    .open_next   (gate_open_next),
     .gated_clk   (engine_clk),
     .busy        (busy)
   );
@@ -197,51 +202,53 @@ module spmv_engine #(
     .LANES  (LANES),
     .SLICES (SLICES)
   ) u_nonzero (
-    .clk          (engine_clk),
-    .free_clk     (clk),
-    .reset        (core_reset),
-    .reset_n      (core_reset_n),
-    .enable       (enable),
-    .nz_tvalid    (nz_tvalid),
-    .nz_tready    (nz_tready),
-    .nz_tlast     (nz_tlast),
-    .nz_tdata     (nz_tdata),
-    .tile_written (tile_written),
-    .slice_valid  (slice_nz_valid),
-    .slice_last   (slice_nz_last),
-    .slice_data   (slice_nz_data),
-    .slice_ready  (slice_nz_ready),
-    .lanes_valid  (lanes_valid),
-    .lanes        (lanes),
-    .transfer     (nz_transfer),
-    .active       (nonzero_active)
+    .clk            (engine_clk),
+    .free_clk       (clk),
+    .reset          (core_reset),
+    .reset_n        (core_reset_n),
+    .enable         (enable),
+    .gate_open_next (gate_open_next),
+    .nz_tvalid      (nz_tvalid),
+    .nz_tready      (nz_tready),
+    .nz_tlast       (nz_tlast),
+    .nz_tdata       (nz_tdata),
+    .tile_written   (tile_written),
+    .slice_valid    (slice_nz_valid),
+    .slice_last     (slice_nz_last),
+    .slice_data     (slice_nz_data),
+    .slice_ready    (slice_nz_ready),
+    .lanes_valid    (lanes_valid),
+    .lanes          (lanes),
+    .wake           (nz_wake),
+    .active         (nonzero_active)
   );
 
   row_length_distributor #(
     .SLICES (SLICES),
     .BLOCKS (COUNTED_BLOCKS)
   ) u_row_length (
-    .clk          (engine_clk),
-    .free_clk     (clk),
-    .reset        (core_reset),
-    .reset_n      (core_reset_n),
-    .enable       (enable),
-    .rl_tvalid    (rl_tvalid),
-    .rl_tready    (rl_tready),
-    .rl_tlast     (rl_tlast),
-    .rl_tdata     (rl_tdata),
-    .slice_valid  (slice_rl_valid),
-    .slice_ready  (slice_rl_ready),
-    .slice_length (slice_rl_length),
-    .slice_last   (slice_rl_last),
-    .slice_empty  (slice_rl_empty),
-    .slice_end    (slice_rl_end),
-    .bank_free    (band_bank_free),
-    .block_valid  (block_valid),
-    .block_rows   (block_rows),
-    .order_error  (length_error),
-    .transfer     (rl_transfer),
-    .active       (length_active)
+    .clk            (engine_clk),
+    .free_clk       (clk),
+    .reset          (core_reset),
+    .reset_n        (core_reset_n),
+    .enable         (enable),
+    .gate_open_next (gate_open_next),
+    .rl_tvalid      (rl_tvalid),
+    .rl_tready      (rl_tready),
+    .rl_tlast       (rl_tlast),
+    .rl_tdata       (rl_tdata),
+    .slice_valid    (slice_rl_valid),
+    .slice_ready    (slice_rl_ready),
+    .slice_length   (slice_rl_length),
+    .slice_last     (slice_rl_last),
+    .slice_empty    (slice_rl_empty),
+    .slice_end      (slice_rl_end),
+    .bank_free      (band_bank_free),
+    .block_valid    (block_valid),
+    .block_rows     (block_rows),
+    .order_error    (length_error),
+    .wake           (rl_wake),
+    .active         (length_active)
   );
 
   x_loader #(
@@ -252,6 +259,7 @@ module spmv_engine #(
     .reset           (core_reset),
     .reset_n         (core_reset_n),
     .enable          (enable),
+    .gate_open_next  (gate_open_next),
     .x_tvalid        (x_tvalid),
     .x_tready        (x_tready),
     .x_tlast         (x_tlast),
@@ -266,7 +274,7 @@ module spmv_engine #(
     .pass_end        (pass_end),
     .loading         (loading),
     .tile_loaded     (tile_loaded),
-    .transfer        (x_transfer),
+    .wake            (x_wake),
     .active          (loader_active)
   );
 

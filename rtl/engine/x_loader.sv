@@ -7,6 +7,7 @@ module x_loader #(
   input  logic                   reset,
   input  logic                   reset_n,
   input  logic                   enable,
+  input  logic                   gate_open_next,
 
   // x stream
   input  logic                   x_tvalid,
@@ -28,7 +29,7 @@ module x_loader #(
   output logic                   loading,
   output logic                   tile_loaded,
 
-  output logic                   transfer,
+  output logic                   wake,
   output logic                   active
 );
 
@@ -42,6 +43,8 @@ module x_loader #(
   logic [7:0]          count_q;
   logic                enable_q;
   logic                tready_q;
+  logic                transfer;
+  logic                want;
   logic                last_beat;
   logic                valid_q;
   logic                last_q;
@@ -64,13 +67,19 @@ module x_loader #(
   assign last_beat = x_tlast || count_q == 8'd255;
 
   // Take beats only between passes, and drop ready with the tile's last beat
+  assign want = enable_q && state_q == TAKING && !(transfer && last_beat);
+
+  // Wake the engine gate for a beat taken now or one that waits for it
+  assign wake = transfer || (x_tvalid && want);
+
+  // Raise ready only for a cycle whose edge the gate passes
   always_ff @(posedge free_clk) begin
     if (reset) begin
       enable_q <= 1'b0;
       tready_q <= 1'b0;
     end else begin
       enable_q <= enable;
-      tready_q <= enable_q && state_q == TAKING && !(transfer && last_beat);
+      tready_q <= want && gate_open_next;
     end
   end
 
