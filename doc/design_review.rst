@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and were
 given only the requirements and the plan. Each finding below comes with a failing case that
 was worked through the plan's rules. A second reading of the plan added the cases R2-1 to
-R2-6. DR-19 comes from the engine's first clock-tree run (*Engine clock tree and first
-global route*) rather than from a reading of the plan. The specification carries every fix.
+R2-6. DR-19 and PD-1 come from the first clock-tree and global-route runs of the engine
+and the slice rather than from a reading of the plan. The specification carries every fix.
 A finding is closed when the bench run or flow run in its last column exists and passes. The
 bench runs are named by their ``+test`` plusarg, and their results are in the README.
 
