@@ -14,3 +14,6 @@ set_global_routing_layer_adjustment M5 $::env(SLICE_VERTICAL_ADJUSTMENT)
 # legalize the new buffers
 source $::env(PROJECT_DIR)/flow/spmv_slice/ram_row_nets.tcl
 detailed_placement
+
+# Leave repair after global route to grt_post.tcl, whose legalizer reaches farther
+set ::env(SKIP_INCREMENTAL_REPAIR) 1
