@@ -15,6 +15,8 @@ CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "test
 LIMITS = {"x": 4096, "nz": 16384, "rl": 8192, "y": 8192}
 UNIT_ROUNDOFF = 2.0 ** -24
 SMALLEST_NORMAL = 2.0 ** -126
+OVERFLOW_THRESHOLD = 2.0 ** 128 - 2.0 ** 103
+ONE = 0x3F800000
 
 
 @dataclass
@@ -188,17 +190,296 @@ def case_order():
     return case
 
 
+# directed operands
+
+def fp32_word(sign, exponent, significand):
+    return (sign << 31) | (exponent << 23) | (significand & 0x7FFFFF)
+
+
+def significand_pair(rng, target, dropped):
+    # Find two significands whose exact product has dropped low bits equal to target
+    zeros = (target & -target).bit_length() - 1
+    odd_target = target >> zeros
+    modulus = 1 << (dropped - zeros)
+    for _ in range(10000):
+        first_shift = rng.randint(0, zeros)
+        second_shift = zeros - first_shift
+        odd_first = (1 << (23 - first_shift)) | rng.getrandbits(23 - first_shift) | 1
+        odd_second = odd_target * pow(odd_first, -1, modulus) % modulus
+        low = 1 << (23 - second_shift)
+        lowest = -((odd_second - low) // modulus)
+        highest = (2 * low - 1 - odd_second) // modulus
+        if lowest > highest:
+            continue
+        first = odd_first << first_shift
+        second = (odd_second + modulus * rng.randint(lowest, highest)) << second_shift
+        if (first * second).bit_length() == 24 + dropped:
+            return first, second
+    raise RuntimeError(f"no significands for {target:#x} with {dropped} bits dropped")
+
+
+def product_operands(rng):
+    # Products that sit on a rounding tie, one low bit off it, or under a carry chain
+    operands = []
+    for dropped in (23, 24):
+        half = 1 << (dropped - 1)
+        targets = [half, half - 1, half + 1, (1 << dropped) - 1]
+        targets += [half | (1 << bit) for bit in range(dropped - 1)]
+        targets += [1 << bit for bit in range(0, dropped - 1, 3)]
+        for target in targets:
+            first, second = significand_pair(rng, target, dropped)
+            for value, x_word in ((first, second), (second, first)):
+                operands.append((fp32_word(rng.getrandbits(1), rng.randint(110, 144), value),
+                                 fp32_word(rng.getrandbits(1), rng.randint(110, 144), x_word)))
+    return operands
+
+
+def aligned_significands(rng, distance):
+    # Smaller significands around the guard bit, which sits at bit distance - 1
+    guard = distance - 1
+    if guard < 0:
+        return [(1 << 23) | rng.getrandbits(23), (1 << 24) - 1]
+    if guard > 23:
+        return [(1 << 23) | rng.getrandbits(23), 1 << 23, (1 << 24) - 1]
+    kept = ((1 << 23) | rng.getrandbits(23)) & ~((2 << guard) - 1)
+    tie = kept | (1 << guard)
+    patterns = [((1 << 24) - (1 << guard)) | (1 << 23), tie]
+    if guard >= 1:
+        patterns.append(tie | (1 << (guard - 1)))
+    if guard >= 2:
+        patterns.append(tie | (1 << (guard - 2)))
+    if guard >= 3:
+        patterns.append(tie | 1)
+    return patterns
+
+
+def adder_operands(rng):
+    # Sum operands for every alignment distance, both signs and both orders
+    pairs = []
+
+    def both_orders(first, second):
+        pairs.extend([(first, second), (second, first)])
+
+    for distance in list(range(28)) + [30, 34, 60, 120]:
+        for subtract in (0, 1):
+            for smaller in aligned_significands(rng, distance):
+                exponent = rng.randint(130, 150)
+                larger = (1 << 23) | rng.getrandbits(23)
+
+                # Make the kept bits even, so that a tie rounds down and a stray sticky bit shows
+                if not subtract and distance <= 23:
+                    larger = (larger & ~1) | ((smaller >> distance) & 1)
+                sign = rng.getrandbits(1)
+                both_orders(fp32_word(sign, exponent, larger),
+                            fp32_word(sign ^ subtract, exponent - distance, smaller))
+
+    # Cancel to every leading bit, with equal exponents and a distance of one
+    for leading in range(23):
+        difference = (1 << leading) | rng.getrandbits(leading) if leading else 1
+        larger = rng.randint(difference, (1 << 23) - 1)
+        sign = rng.getrandbits(1)
+        exponent = rng.randint(130, 150)
+        both_orders(fp32_word(sign, exponent, larger), fp32_word(1 - sign, exponent, larger - difference))
+    for _ in range(12):
+        sign = rng.getrandbits(1)
+        exponent = rng.randint(130, 150)
+        both_orders(fp32_word(sign, exponent, rng.getrandbits(23)),
+                    fp32_word(1 - sign, exponent - 1, rng.getrandbits(23)))
+    both_orders(fp32_word(0, 140, 0), fp32_word(1, 139, (1 << 23) - 1))
+
+    # Special values, overflow and flushed results
+    for first, second in [
+        (0x7F800000, 0x3F800000), (0x7F800000, 0xC2000000), (0xFF800000, 0x3F800000),
+        (0x7F800000, 0x7F800000), (0x7F800000, 0xFF800000), (0xFF800000, 0xFF800000),
+        (0x7FC12345, 0x3F800000), (0xFF812345, 0x7F800000), (0x00000000, 0x3FC00000),
+        (0x80000000, 0x80000000), (0x00000000, 0x80000000), (0x80000000, 0xBF800001),
+        (0x3FA5A5A5, 0xBFA5A5A5), (0x7F7FFFFF, 0x7F7FFFFF), (0x7F7FFFFF, 0x73000000),
+        (0x7F7FFFFE, 0x73000000), (0x7F000000, 0x7F000000), (0xFF7FFFFF, 0xF3800000),
+        (0x00C00000, 0x80800000), (0x00800001, 0x80800000), (0x80800000, 0x00800001),
+        (0x00800000, 0x82800000), (0x01000000, 0x80FFFFFF), (0x00800000, 0x00800000),
+        (0x00400000, 0x3F800000), (0x807FFFFF, 0x00000001), (0x7F7FFFFF, 0x7F800000),
+        (0xFF7FFFFF, 0x7F800000), (0x7F000001, 0xFF800000), (0xFE800000, 0xFF800000),
+        (0x7F7FFFFF, 0x7FC00000), (0xFF000000, 0x7FC00000),
+    ]:
+        both_orders(first, second)
+    return pairs
+
+
+def lane_positions(streams):
+    # Walk a pass's nonzero beats as each slice does, giving every row's (beat, lane) list
+    entries, _ = engine.parse_row_lengths([data for data, _ in streams.rl_beats])
+    placed = []
+    for slice_index in range(engine.SLICES):
+        queue = [entry.length for entry in entries[slice_index] if isinstance(entry, engine.RowEntry)]
+        rows = []
+        open_rows = [None] * engine.SLOTS
+        for beat, (data, _) in enumerate(streams.nz_beats):
+            slot = beat % engine.SLOTS
+            for lane in range(engine.LANES):
+                if (data >> (engine.LANE_BITS * (engine.LANES * slice_index + lane) + 47)) & 1:
+                    continue
+                if open_rows[slot] is None:
+                    length = queue[len(rows)]
+                    rows.append([])
+                    open_rows[slot] = (len(rows) - 1, max(length, 1))
+                index, remaining = open_rows[slot]
+                rows[index].append((beat, lane))
+                open_rows[slot] = (index, remaining - 1) if remaining > 1 else None
+        placed.append(rows)
+    return placed
+
+
+def interleave(per_slice):
+    # Row r of a block goes to slice r mod 4, so deal the slices' lists in turn
+    rows = []
+    for group in zip(*per_slice):
+        rows.extend(group)
+    return rows
+
+
+def adder_of(lanes):
+    # Name the adder that adds a two-lane row, the row's first lane giving the first operand
+    (first_beat, first_lane), (last_beat, last_lane) = lanes
+    if first_beat == last_beat:
+        return {(0, 1): "lanes 0 and 1", (2, 3): "lanes 2 and 3", (1, 2): "second level"}.get((first_lane, last_lane))
+    if (first_lane, last_lane) == (3, 0) and last_beat == first_beat + engine.SLOTS:
+        return "accumulator"
+    return None
+
+
+def case_arithmetic():
+    rng = random.Random(1011)
+    products = product_operands(rng)
+    sums = adder_operands(rng)
+    count = len(sums)
+    x_words = [ONE] * 8 + [x_word for _, x_word in products]
+
+    # Put every product on every lane of every slice, one row each
+    per_slice = [[] for _ in range(engine.SLICES)]
+    for beat in range(len(products)):
+        for slice_index in range(engine.SLICES):
+            for lane in range(engine.LANES):
+                number = (beat + engine.LANES * slice_index + lane) % len(products)
+                per_slice[slice_index].append(([8 + number], [products[number][0]]))
+
+    # Send every sum through both first-level adders as rows of two from lane 0
+    def pair_row(number):
+        return [0, 1], list(sums[number])
+
+    for slice_list in per_slice:
+        for step in range(count):
+            slice_list.append(pair_row(step))
+            slice_list.append(pair_row((step + count // 2) % count))
+
+    # Then send them through the second level and the accumulator. A row of one nonzero first in each
+    # slot moves the slot's later rows to lanes 1 and 2, and to lane 3 with lane 0 of its next beat.
+    for slice_list in per_slice:
+        for step in range(count):
+            if step < engine.SLOTS:
+                slice_list.append(([0], [ONE]))
+            slice_list.append(pair_row(step))
+            slice_list.append(pair_row((step + count // 2) % count))
+
+    rows = interleave(per_slice)
+    streams = write_pass(rows, x_words, permute=False)
+    case = Case("arithmetic", [streams], [(rows, x_words)])
+
+    # Check that the packing put each operand pair into each adder of each slice
+    positions = lane_positions(streams)
+    for slice_index, placed in enumerate(positions):
+        seen = {}
+        for (columns, values), lanes in zip(per_slice[slice_index], placed):
+            if len(columns) == 1 and columns[0] >= 8:
+                seen.setdefault(("lane", lanes[0][1]), set()).add(values[0])
+            elif len(columns) == 2:
+                seen.setdefault(adder_of(lanes), set()).add(tuple(values))
+        for lane in range(engine.LANES):
+            if len(seen.get(("lane", lane), ())) != len({value for value, _ in products}):
+                raise RuntimeError(f"slice {slice_index}, lane {lane}: products missing")
+        for adder in ("lanes 0 and 1", "lanes 2 and 3", "second level", "accumulator"):
+            if seen.get(adder, set()) != set(sums):
+                raise RuntimeError(f"slice {slice_index}, adder of {adder}: operand pairs missing")
+    case.notes["products"] = len(products)
+    case.notes["sums"] = count
+    return case
+
+
+# padding anywhere and row ends at every lane
+
+def case_padding():
+    rng = random.Random(1012)
+    lengths = [0, 0, 1, 1, 1, 1, 2, 2, 3, 3, 4, 5, 5, 6, 7, 9, 12, 17, 25]
+
+    # First pass: short and long rows, padding on about one lane in six, blocks of many sizes
+    rows = [random_row(rng, rng.choice(lengths), 512) for _ in range(1300)]
+    block_sizes = []
+    while sum(block_sizes) < len(rows):
+        block_sizes.append(min(rng.choice([1, 2, 3, 4, 5, 7, 16, 33, 64, 150, 300]), len(rows) - sum(block_sizes)))
+    padded = {(beat, slice_index, lane) for beat in range(4096) for slice_index in range(engine.SLICES)
+              for lane in range(engine.LANES) if rng.random() < 0.16}
+    x_words = [random_word(rng) for _ in range(512)]
+    scattered = write_pass(rows, x_words, permute=False, block_sizes=block_sizes,
+                           extra_padding=lambda beat, slice_index, lane: (beat, slice_index, lane) in padded)
+
+    # Second pass: a row open from the slot's last beat ends at lane e, and rows of one
+    # nonzero or none end on every later lane of that beat
+    per_slice = [[] for _ in range(engine.SLICES)]
+    for _ in range(6):
+        for end_lane in range(engine.LANES):
+            for slice_list in per_slice:
+                for _ in range(engine.SLOTS):
+                    slice_list.append(random_row(rng, engine.LANES + end_lane + 1, 256))
+                for _ in range(engine.SLOTS * (engine.LANES - 1 - end_lane)):
+                    slice_list.append(random_row(rng, rng.choice([0, 1, 1]), 256))
+    ends_rows = interleave(per_slice)
+    ends_x = [random_word(rng) for _ in range(256)]
+    ends = write_pass(ends_rows, ends_x, permute=False)
+
+    # Check that each slice sees every end lane behind an open row, followed by rows ending on each later lane
+    for slice_index, placed in enumerate(lane_positions(ends)):
+        beat_ends = {}
+        for lanes in placed:
+            beat_ends.setdefault(lanes[-1][0], []).append((lanes[-1][1], lanes[0][0] < lanes[-1][0]))
+        found = set()
+        for marks in beat_ends.values():
+            for end_lane, spans in marks:
+                later = [(lane, False) for lane in range(end_lane + 1, engine.LANES)]
+                if spans and sorted(marks) == [(end_lane, True)] + later:
+                    found.add(end_lane)
+        if found != set(range(engine.LANES)):
+            raise RuntimeError(f"slice {slice_index} has open-row ends only at lanes {sorted(found)}")
+
+    case = Case("padding", [scattered, ends], [(rows, x_words), (ends_rows, ends_x)])
+    case.notes["padding lanes"] = len(padded)
+    return case
+
+
 BUILDERS = [case_workload, case_rows4, case_short, case_long, case_dr1, case_dr2,
-            case_reload, case_banded, case_errors, case_order]
+            case_reload, case_banded, case_errors, case_order, case_arithmetic, case_padding]
 
 
 # float64 check
 
 def row_reference(columns, values, x_words):
     terms = [fp32.flushed_value(v) * fp32.flushed_value(x_words[c]) for c, v in zip(columns, values)]
+    if any(math.isnan(t) for t in terms) or (math.inf in terms and -math.inf in terms):
+        return math.nan, 0.0
+    if math.inf in terms or -math.inf in terms:
+        return math.fsum(terms), 0.0
     exact = math.fsum(terms)
     bound = 2 * (len(terms) + 2) * UNIT_ROUNDOFF * math.fsum(abs(t) for t in terms)
     return exact, bound + (len(terms) + 1) * SMALLEST_NORMAL
+
+
+def agrees(got, exact, bound):
+    # A finite sum past the largest word may round to infinity of its sign
+    if math.isnan(exact):
+        return math.isnan(got)
+    if math.isinf(exact):
+        return got == exact
+    if math.isinf(got):
+        return got * exact > 0 and abs(exact) + bound >= OVERFLOW_THRESHOLD
+    return abs(got - exact) <= bound
 
 
 def mismatches(case, pass_rows=None):
@@ -215,7 +496,7 @@ def mismatches(case, pass_rows=None):
         for row, word in enumerate(original):
             exact, bound = row_reference(*rows[row], x_words)
             got = fp32.flushed_value(word)
-            if not abs(got - exact) <= bound:
+            if not agrees(got, exact, bound):
                 found.append(f"pass {number} row {row}: {word:08x} = {got!r}, float64 {exact!r}")
 
     # Add the partial sums of the column tiles
@@ -292,14 +573,14 @@ def main(argv):
         problems = verify(case)
         counts = counts_of(case)
         total_beats += counts[1]
-        print(f"{case.name:9s} x {counts[0]:4d}  nz {counts[1]:5d}  rl {counts[2]:4d}  y {counts[3]:4d}  "
+        print(f"{case.name:10s} x {counts[0]:4d}  nz {counts[1]:5d}  rl {counts[2]:4d}  y {counts[3]:4d}  "
               f"nonzeros {counts[4]:6d}  passes {counts[5]}  ERROR {counts[6]}  check {counts[7]}", flush=True)
         if case.name == "workload":
             ideal = math.ceil(counts[4] / 16)
-            print(f"          ideal cycles {ideal}, packing {counts[4] / (16 * counts[1]):.4f} nonzeros a lane "
+            print(f"           ideal cycles {ideal}, packing {counts[4] / (16 * counts[1]):.4f} nonzeros a lane "
                   f"({counts[4] / counts[1]:.2f} nonzeros a beat)", flush=True)
         for problem in problems:
-            print(f"          FAIL {problem}", flush=True)
+            print(f"           FAIL {problem}", flush=True)
         if problems:
             failed += 1
             continue

@@ -122,8 +122,9 @@ class RowLengthPacker:
         return self.beats
 
 
-def pack_pass(rows, block_sizes, lanes=LANES):
-    # Walk the nonzero beats as the slices will, padding where no row may start
+def pack_pass(rows, block_sizes, lanes=LANES, extra_padding=None):
+    # Walk the nonzero beats as the slices will, padding where no row may start. The optional
+    # extra_padding(beat, slice, lane) pads more lanes, as a legal stream may anywhere.
     if sum(block_sizes) != len(rows):
         raise ValueError("block sizes do not cover the rows")
     if not rows:
@@ -176,6 +177,9 @@ def pack_pass(rows, block_sizes, lanes=LANES):
             slot = beat % SLOTS
             for lane in range(lanes):
                 shift = LANE_BITS * (lanes * slice_index + lane)
+                if extra_padding is not None and extra_padding(beat, slice_index, lane):
+                    data |= PAD_LANE << shift
+                    continue
                 current = slots[slice_index][slot]
 
                 # Start the slice's next row if the two-open-blocks rule allows
@@ -221,7 +225,7 @@ def pack_pass(rows, block_sizes, lanes=LANES):
 
 
 def write_pass(rows, x_words, permute=True, block_rows=BLOCK_ROWS, block_sizes=None,
-               check_columns=True, column_start=0, lanes=LANES):
+               check_columns=True, column_start=0, lanes=LANES, extra_padding=None):
     # Write one pass: rows are (columns, values) in the host's order, columns within the tile
     if check_columns:
         for columns, _ in rows:
@@ -234,7 +238,7 @@ def write_pass(rows, x_words, permute=True, block_rows=BLOCK_ROWS, block_sizes=N
         permutation = balancing_permutation(lengths, block_sizes)
     else:
         permutation = list(range(len(rows)))
-    nz_beats, rl_beats = pack_pass([rows[row] for row in permutation], block_sizes, lanes)
+    nz_beats, rl_beats = pack_pass([rows[row] for row in permutation], block_sizes, lanes, extra_padding)
     return PassStreams(
         x_beats=write_tile(x_words),
         nz_beats=nz_beats,

@@ -331,6 +331,43 @@ def test_check_catches_corrupt_y():
     assert make_cases.mismatches(case, rows)
 
 
+def test_directed_operands():
+    # Products land on their targets, and special sums pass the float64 check only when right
+    rng = random.Random(12)
+    for dropped, target in ((23, 1 << 22), (24, 1 << 23), (23, (1 << 22) | 1), (24, (1 << 24) - 1)):
+        first, second = make_cases.significand_pair(rng, target, dropped)
+        product = first * second
+        assert product.bit_length() == 24 + dropped and product % (1 << dropped) == target
+    infinity = float("inf")
+    assert make_cases.agrees(infinity, *make_cases.row_reference([0, 0], [0x7F800000, 0xBF800000], [ONE]))
+    assert make_cases.agrees(float("nan"), *make_cases.row_reference([0, 0], [0x7F800000, 0xFF800000], [ONE]))
+    assert make_cases.agrees(infinity, *make_cases.row_reference([0, 0], [0x7F7FFFFF, 0x7F7FFFFF], [ONE]))
+    assert not make_cases.agrees(infinity, *make_cases.row_reference([0, 0], [0x7F000000, 0x3F800000], [ONE]))
+    assert not make_cases.agrees(-infinity, *make_cases.row_reference([0, 0], [0x7F800000, 0x3F800000], [ONE]))
+    assert not make_cases.agrees(1.0, *make_cases.row_reference([0, 0], [0x7FC00000, 0x3F800000], [ONE]))
+
+
+def test_directed_layouts_checked():
+    # Pad lane 0 of slice 0 in every beat, which moves that slice's rows, and expect each case to refuse it
+    original = make_cases.write_pass
+
+    def shifted(*arguments, **options):
+        options["extra_padding"] = lambda beat, slice_index, lane: slice_index == 0 and lane == 0
+        return original(*arguments, **options)
+
+    for builder, words in ((make_cases.case_arithmetic, "missing"), (make_cases.case_padding, "open-row ends")):
+        make_cases.write_pass = shifted
+        try:
+            builder()
+        except RuntimeError as error:
+            assert words in str(error)
+            print(f"    {builder.__name__}: {error}", flush=True)
+        else:
+            raise AssertionError(f"{builder.__name__} accepted a shifted layout")
+        finally:
+            make_cases.write_pass = original
+
+
 def test_verify_catches_bad_cases():
     # An unbalanced stream under the packing floor, and a wrong expected ERROR
     case = make_cases.build(make_cases.case_dr1)
@@ -503,6 +540,8 @@ TESTS = [
     test_other_slice_holds_bank,
     *[case_test(builder) for builder in make_cases.BUILDERS],
     test_check_catches_corrupt_y,
+    test_directed_operands,
+    test_directed_layouts_checked,
     test_verify_catches_bad_cases,
     test_row_lengths_follow_nonzero_beats,
     test_dr2_sequence,

@@ -20,9 +20,11 @@ module spmv_engine_tb;
   localparam int DUTY_TWO_IN_FIVE = 1;
   localparam int ONE_IN_EIGHT = 2;
   localparam int RANDOM_GAPS = 3;
+  localparam int IDLE_GAPS = 4;
   localparam int ALWAYS_READY = 0;
   localparam int RANDOM_STRETCHES = 1;
   localparam int HELD_LOW = 2;
+  localparam int READY_GAPS = 3;
 
   localparam int LANES = 4;
   localparam int SLICES = 4;
@@ -461,6 +463,25 @@ module spmv_engine_tb;
     run_case("short", BACK_TO_BACK, BACK_TO_BACK, BACK_TO_BACK);
     expect_bits(IRQ_STATUS, 32'h1, 32'h1, "IRQ_STATUS.PASS after the case");
     expect_irq(1'b1, "IRQ_STATUS.PASS set and enabled");
+
+    // Offer each beat after 0 to 40 idle cycles, so that the clock gates close and open around it.
+    // Only handshakes are counted, never the cycle in which a ready rises.
+    begin_phase("idle: x tile alone, each beat after 0 to 40 idle cycles");
+    nz_source.stop();
+    rl_source.stop();
+    wait_clk(2);
+    load_case("dr2");
+    y_check.set_ready(READY_GAPS);
+    y_check.start();
+    x_source.start(IDLE_GAPS);
+    while (!x_source.done())
+      @(posedge clk);
+    wait_clk(60);
+    begin_phase("idle: nonzero, row-length and y beats after 0 to 40 idle cycles each");
+    nz_source.start(IDLE_GAPS);
+    rl_source.start(IDLE_GAPS);
+    finish_case(1'b1);
+    y_check.set_ready(ALWAYS_READY);
   endtask
 
   task automatic test_duty40();
@@ -607,6 +628,61 @@ module spmv_engine_tb;
         end
       join
       take_core_reset_notice();
+    end
+
+    // Start a read in each pclk cycle while the bridge sees the core leave reset, from three cycles
+    // after rst_n fell, when the reset has passed the synchronizer. Such a read is never pending across
+    // the reset, so it must end at once with pslverr or complete, and never fail after wait states.
+    for (int delay = 0; delay < 10; delay++) begin
+      logic [31:0] value;
+      string outcome;
+      begin_phase($sformatf("reset_core: PARAMS read from %0d pclk cycles after a 3 ns core reset", delay + 3));
+      @(posedge pclk);
+      #1.3;
+      rst_n = 1'b0;
+      #3.0;
+      rst_n = 1'b1;
+      wait_pclk(delay + 2);
+      #1.0;
+      apb_access(1'b0, PARAMS, 32'h0, value, access_error, dropped);
+      if (dropped)
+        fail("read dropped without an APB reset");
+      if (access_error && apb.waits != 0)
+        fail($sformatf("read that started after a core reset ended with pslverr after %0d wait states",
+                       apb.waits));
+      if (!access_error && value !== {24'h0, 4'(SLICES), 4'(LANES)})
+        fail($sformatf("PARAMS reads 0x%08h as the core leaves reset", value));
+      if (access_error)
+        outcome = "pslverr";
+      else
+        outcome = "OKAY";
+      $display("[%t] read ended with %s after %0d wait states", $realtime, outcome, apb.waits);
+      take_core_reset_notice();
+    end
+
+    // A second core reset while the last notice is acknowledged, and an APB reset that starts before
+    // the stretched core reset ends. The notice must wait for the APB side.
+    for (int step = 0; step < 40; step++) begin
+      real gap_ns;
+      real apb_ns;
+      gap_ns = 55.0 + 5.0 * (step % 8);
+      apb_ns = 4.0 + 3.0 * (step / 8);
+      begin_phase($sformatf("reset_core: core resets %0.0f ns apart, APB reset %0.0f ns after the second",
+                            gap_ns, apb_ns));
+      @(posedge pclk);
+      #1.3;
+      rst_n = 1'b0;
+      #3.0;
+      rst_n = 1'b1;
+      #(gap_ns - 3.0);
+      rst_n = 1'b0;
+      #3.0;
+      rst_n = 1'b1;
+      #(apb_ns);
+      presetn = 1'b0;
+      #30.0;
+      presetn = 1'b1;
+      take_notice(step == 39);
     end
     clear_totals();
 
@@ -1082,6 +1158,8 @@ module spmv_engine_tb;
     run_case("short", BACK_TO_BACK, BACK_TO_BACK, BACK_TO_BACK);
     begin_phase("short: banded matrix with an empty block, then an empty pass");
     run_case("banded", BACK_TO_BACK, BACK_TO_BACK, BACK_TO_BACK);
+    begin_phase("short: padding on any lane and inside open rows, then row ends on every lane after an open row");
+    run_case("padding", BACK_TO_BACK, BACK_TO_BACK, BACK_TO_BACK);
 
     // Reset synchronizers bypassed, as in scan test
     begin_phase("short: test_mode high, both resets applied at the pins, short case again");
@@ -1166,6 +1244,8 @@ module spmv_engine_tb;
     begin_phase("review: rows of exactly four nonzeros");
     run_case("rows4", BACK_TO_BACK, BACK_TO_BACK, BACK_TO_BACK);
     $display("FIGURE nz_per_cycle_rows4 %0.3f", nz_per_cycle());
+    begin_phase("review: product ties and carries on every lane, sums at every alignment through every adder");
+    run_case("arithmetic", BACK_TO_BACK, BACK_TO_BACK, BACK_TO_BACK);
 
     // Special values with one result for every row
     begin_phase("review: products at 2^254 round to infinity");

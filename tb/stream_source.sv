@@ -20,6 +20,11 @@ module stream_source #(
   localparam int DUTY_TWO_IN_FIVE = 1;
   localparam int ONE_IN_EIGHT = 2;
   localparam int RANDOM_GAPS = 3;
+  localparam int IDLE_GAPS = 4;
+
+  // Idle cycles before each beat of the gap pattern, through the clock gates' hold and past it
+  localparam int GAP_COUNT = 16;
+  localparam int GAPS [GAP_COUNT] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 16, 24, 40};
 
   logic [WORD_BITS-1:0] beats [DEPTH];
   int beat_count = 0;
@@ -34,6 +39,8 @@ module stream_source #(
   // State, written only by the clocked block
   logic running = 1'b0;
   int pattern = BACK_TO_BACK;
+  int gap_left = 0;
+  int gap_index = 0;
   int next_beat = 0;
   int accepted = 0;
   longint cycle = 0;
@@ -98,13 +105,15 @@ module stream_source #(
     return start_seen == start_token && accepted == beat_count;
   endfunction
 
-  function automatic bit offer_now(input int with_pattern, input int at_beat, input longint at_cycle);
+  function automatic bit offer_now(input int with_pattern, input int at_beat, input longint at_cycle,
+                                   input int idle_left);
     if (at_beat >= beat_count)
       return 1'b0;
     case (with_pattern)
       DUTY_TWO_IN_FIVE: return (at_cycle % 5 == 0) || (at_cycle % 5 == 2);
       ONE_IN_EIGHT: return at_cycle % 8 == 0;
       RANDOM_GAPS: return random_state[18:16] > 2;
+      IDLE_GAPS: return idle_left == 0;
       default: return 1'b1;
     endcase
   endfunction
@@ -112,6 +121,7 @@ module stream_source #(
   always @(posedge clk) begin
     int beat;
     int use_pattern;
+    int idle_left;
     bit moved;
     bit active;
 
@@ -121,6 +131,13 @@ module stream_source #(
     use_pattern = pattern;
     active = running;
     moved = tvalid && tready;
+
+    // Count down the idle cycles, and start the next gap with each beat taken
+    idle_left = gap_left > 0 ? gap_left - 1 : 0;
+    if (moved && use_pattern == IDLE_GAPS) begin
+      idle_left = GAPS[gap_index];
+      gap_index <= (gap_index + 1) % GAP_COUNT;
+    end
 
     // Count the beat taken at this edge
     if (moved) begin
@@ -146,6 +163,8 @@ module stream_source #(
       last_cycle <= -1;
       beat = 0;
       moved = 1'b1;
+      idle_left = 0;
+      gap_index <= random_state[19:16] % GAP_COUNT;
     end
     if (stop_seen != stop_token) begin
       stop_seen <= stop_token;
@@ -153,7 +172,7 @@ module stream_source #(
       tvalid <= 1'b0;
     end
     else if (moved || !tvalid) begin
-      if (active && offer_now(use_pattern, beat, cycle + 1)) begin
+      if (active && offer_now(use_pattern, beat, cycle + 1, idle_left)) begin
         tvalid <= 1'b1;
         tdata <= beats[beat][DATA_BITS-1:0];
         tlast <= beats[beat][DATA_BITS] && !drop_last;
@@ -163,6 +182,7 @@ module stream_source #(
       end
     end
     next_beat <= beat;
+    gap_left <= idle_left;
   end
 
 endmodule

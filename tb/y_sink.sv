@@ -16,6 +16,11 @@ module y_sink #(
   localparam int ALWAYS_READY = 0;
   localparam int RANDOM_STRETCHES = 1;
   localparam int HELD_LOW = 2;
+  localparam int READY_GAPS = 3;
+
+  // Cycles with y_tready low after each beat of the gap pattern
+  localparam int GAP_COUNT = 16;
+  localparam int GAPS [GAP_COUNT] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 16, 24, 40};
 
   logic [131:0] expected [DEPTH];
   int expected_count = 0;
@@ -32,6 +37,7 @@ module y_sink #(
   int block = 0;
   int beat_in_block = 0;
   int low_stretch = 0;
+  int gap_index = 0;
   bit pending = 1'b0;
   logic [127:0] pending_data;
   logic pending_last;
@@ -172,6 +178,20 @@ module y_sink #(
         end
         else begin
           y_tready <= random_state[16];
+        end
+      end
+      READY_GAPS: begin
+        if (low_stretch > 0) begin
+          low_stretch <= low_stretch - 1;
+          y_tready <= 1'b0;
+        end
+        else if (moved) begin
+          low_stretch <= GAPS[gap_index] > 0 ? GAPS[gap_index] - 1 : 0;
+          gap_index <= (gap_index + 1) % GAP_COUNT;
+          y_tready <= GAPS[gap_index] == 0;
+        end
+        else begin
+          y_tready <= 1'b1;
         end
       end
       default: y_tready <= 1'b1;
