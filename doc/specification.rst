@@ -554,9 +554,11 @@ The Python reference model (``model/engine.py``) executes the three streams as t
 document describes and is bit-exact. Its stream writer (``model/stream_writer.py``) turns a
 matrix into streams, and ``make cases`` writes the test cases in tests/cases. The engine
 testbench, written from this document and the interface document, checks every y word
-against the model's and runs eleven cases. Its ``workload`` run gives the throughput figure
+against the model's in eleven runs over the twelve cases of tests/cases. Its ``workload`` run gives the throughput figure
 and the activity for full-load power, and its ``idle`` and ``duty40`` runs give the other
 two power points. Each finding of the design review names the run that covers it.
 
-The RTL is frozen at commit 95d7e81. A later change to it needs a reason from a report, a
-review finding or a failing test, named in its commit.
+The RTL is frozen at commit 9dbcd1d. The slice's RTL is unchanged since the first freeze at
+commit 95d7e81. The one change since then is the engine gate's registered enable (DR-19),
+which the engine's first clock-tree run called for. A later change needs a reason from a
+report, a review finding or a failing test, named in its commit.

@@ -118,7 +118,7 @@ $(SLICE_BUILD)/route.stamp: $(SLICE_RESULTS)/5_1_grt.odb FORCE
 	@$(FLOW_STAMP) $@ --files $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_FINISH_FILES) --values '$(FLOW_DONT_USE)'
 
 $(SLICE_RESULTS)/5_route.odb: $(SLICE_BUILD)/route.stamp
-	$(SLICE_ORFS_FINISH) do-route
+	$(SLICE_ORFS_FINISH) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	grep -h 'DRT-0199\|ANT-0002\|GRT-' $(SLICE_LOGS)/5_2_route.log | tail -n 5
 
 slice-route: $(SLICE_RESULTS)/5_route.odb
