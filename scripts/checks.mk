@@ -23,9 +23,9 @@ CHECK_WORKLOADS = idle duty40 workload
 	check-clock-gating-bad check-slvt-bad check-power-ratio-bad check-ram-enables-bad power-runs
 
 CHECK_TARGETS = check-scan-slice check-scan-engine check-utilization check-clock-gating check-slvt \
-	check-power-ratio check-ram-enables
+	check-power-ratio check-ram-enables check-flat-timing
 CHECK_BAD_TARGETS = check-scan-bad check-utilization-bad check-clock-gating-bad check-slvt-bad \
-	check-power-ratio-bad check-ram-enables-bad
+	check-power-ratio-bad check-ram-enables-bad check-flat-timing-bad
 
 # Run every check, so that one miss does not hide the next, and list the misses at the end
 own-checks own-checks-bad:
@@ -104,3 +104,24 @@ check-power-ratio:
 check-power-ratio-bad:
 	$(CHECK_EXPECT) $(CHECKS_BUILD)/bad/power_ratio.log 'MISS idle standard-cell power is 30.0% of full load' \
 		python3 scripts/check_power_ratio.py tests/checks/power_ratio_bad
+
+# Flat timing of the engine with its slices' netlists and SPEFs, at SS and FF in both modes
+FLAT_TIMING = python3 scripts/flat_timing.py
+FLAT_TIMING_BAD = $(CHECKS_BUILD)/flat_timing_bad
+FLAT_SLICE_SPEF ?= $(call check_database,build/spmv_slice/views/spmv_slice_slow.spef \
+	$(CHECK_SLICE_BASE)/6_final.spef,build/spmv_slice/views/spmv_slice_slow.spef)
+
+.PHONY: check-flat-timing check-flat-timing-bad
+
+check-flat-timing:
+	$(FLAT_TIMING) --out $(CHECKS_BUILD)/flat_timing
+
+# Flat timing on a SPEF of another netlist, then on slice parasitics made five times larger
+check-flat-timing-bad:
+	$(CHECK_EXPECT) $(FLAT_TIMING_BAD)/wrong_netlist.log 'MISS .*drivers are not or partly annotated' \
+		$(FLAT_TIMING) --slice-spef tests/checks/flat_timing_bad/wrong_netlist.spef --corners slow \
+		--modes func --out $(FLAT_TIMING_BAD)/wrong_netlist
+	python3 tests/checks/flat_timing_bad/slow_spef.py $(FLAT_SLICE_SPEF) $(FLAT_TIMING_BAD)/slow.spef
+	$(CHECK_EXPECT) $(FLAT_TIMING_BAD)/slow.log 'MISS .*setup worst slack -' \
+		$(FLAT_TIMING) --slice-spef $(FLAT_TIMING_BAD)/slow.spef --corners slow --modes func \
+		--out $(FLAT_TIMING_BAD)/slow
