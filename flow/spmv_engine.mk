@@ -15,7 +15,7 @@ ENGINE_ORFS = $(call orfs,$(ENGINE_CONFIG),$(ENGINE_BUILD)) \
 	$(if $(ENGINE_RTL_FILES),ENGINE_RTL_FILES='$(abspath $(ENGINE_RTL_FILES))')
 
 .PHONY: engine-synth engine-floorplan engine-place engine-slice-abstract engine-image \
-	engine-cts engine-grt engine-route engine-final engine-route-image engine-bumps
+	engine-cts engine-grt engine-route engine-finish engine-final engine-route-image engine-bumps
 
 # Slice abstract from the slice's newest database, one OpenROAD session a corner
 SLICE_RESULTS ?= build/spmv_slice/results/asap7/spmv_slice/base
@@ -106,7 +106,8 @@ ENGINE_BACKEND = $(call orfs,flow/spmv_engine/backend.mk,$(ENGINE_BUILD)) \
 	ENGINE_SLICE_LEF=$(abspath $(ENGINE_SLICE_LEF)) ENGINE_SLICE_LIB=$(abspath $(ENGINE_SLICE_LIB))
 ENGINE_BACKEND_LOGS = $(ENGINE_BUILD)/logs/asap7/spmv_engine/base
 ENGINE_BACKEND_SCRIPTS = flow/spmv_engine/backend.mk flow/spmv_engine/pre_cts.tcl \
-	flow/spmv_engine/post_cts.tcl flow/spmv_engine/legalizer.tcl flow/spmv_engine/pre_global_route.tcl \
+	flow/spmv_engine/post_cts.tcl flow/spmv_engine/clock_arrivals.tcl \
+	flow/spmv_engine/legalizer.tcl flow/spmv_engine/pre_global_route.tcl \
 	flow/spmv_engine/pre_final_report.tcl
 engine_backend = @echo "engine: $(1), log in $(ENGINE_BACKEND_LOGS)" && \
 	$(ENGINE_BACKEND) $(2) >$(ENGINE_REPORTS)/backend_$(1).log 2>&1 \
@@ -126,20 +127,31 @@ $(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb
 	$(call engine_backend,grt,do-5_1_grt SKIP_INCREMENTAL_REPAIR=1)
 	@grep -h 'GRT-0096\|Total wire\|^Total ' $(ENGINE_BACKEND_LOGS)/5_1_grt.log | tail -n 4
 
+# Detailed routing stops after a few rounds while global routing still leaves overflow, so
+# that the database, fill and GDS come out with their violations for sign-off to show.
+# Antennas are repaired with diodes at global routing, not again after detailed routing.
+ENGINE_ROUTE_ROUNDS ?= 2
 $(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_1_grt.odb
-	$(call engine_backend,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc DETAILED_ROUTE_END_ITERATION=20)
+	$(call engine_backend,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+		DETAILED_ROUTE_END_ITERATION=$(ENGINE_ROUTE_ROUNDS) SKIP_ANTENNA_REPAIR_POST_DRT=1)
 	@grep -h 'Number of violations' $(ENGINE_BACKEND_LOGS)/5_2_route.log | tail -n 1
 
+# Fill, final database and reports
+$(ENGINE_RESULTS)/6_final.odb: $(ENGINE_RESULTS)/5_route.odb
+	$(call engine_backend,finish,do-finish)
+	@ls -l $@
+
 # The slice's GDS is merged into the engine's, so it must exist first
-$(ENGINE_RESULTS)/6_final.gds: $(ENGINE_RESULTS)/5_route.odb
+$(ENGINE_RESULTS)/6_final.gds: $(ENGINE_RESULTS)/6_final.odb
 	@test -f $(SLICE_GDS) || { echo "engine: no slice GDS at $(SLICE_GDS)"; exit 1; }
-	$(call engine_backend,final,do-finish do-gds)
-	@ls -l $(ENGINE_RESULTS)/6_final.odb $@
+	$(call engine_backend,gds,do-gds)
+	@ls -l $@
 
 SLICE_GDS ?= $(SLICE_RESULTS)/6_final.gds
 engine-cts: $(ENGINE_RESULTS)/4_cts.odb
 engine-grt: $(ENGINE_RESULTS)/5_1_grt.odb
 engine-route: $(ENGINE_RESULTS)/5_route.odb
+engine-finish: $(ENGINE_RESULTS)/6_final.odb
 engine-final: $(ENGINE_RESULTS)/6_final.gds
 
 # Picture of the routed engine

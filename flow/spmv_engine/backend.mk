@@ -10,13 +10,15 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_2
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
                         $(SLICE_VIEWS)/spmv_slice_fast.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(SLICE_VIEWS)/spmv_slice.lef
+export ENGINE_SLICE_VIEW_DIR = $(SLICE_VIEWS)
 export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/common/rc.tcl
 export SKIP_REPORT_METRICS = 1
 
 # Clock tree
-# The tree is built with the clock-port latencies of the slices' views, and the SDC is read
-# again once it stands, so that the port delays count from the registers' mean arrival.
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# The tree is built of BUFx12 on wires estimated on M5, so that it crosses the 860 um strip in
+# few stages. The SDC is read again once it stands, so that the port delays count from the
+# registers' mean arrival.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 50
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/spmv_engine/pre_cts.tcl
@@ -25,13 +27,25 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 20
+# The gate's enable registers, hung on an early branch of their own clock path
+export ENGINE_EARLY_CLOCK = u_clock.wake_q* u_clock.open_q*
+# Hold repair stops at 5% more cells, since 25% overfilled the north band (DPL-0036)
+export ENGINE_HOLD_BUFFER_PERCENT = 5
 
 # Routing
 # Signals stay on M2 to M7 and cross the slices on M6 and M7. M8 and M9 carry only the grid.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export ROUTING_LAYER_ADJUSTMENT = 0.45
+export MIN_CLK_ROUTING_LAYER = M4
+export ENGINE_LAYER_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.05 M7 0.05
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/spmv_engine/pre_global_route.tcl
+# The router is given 4 rounds against overflow, each 2 to 3 minutes after the tree, because
+# 8 rounds took the overflow only from 113,642 to 107,406 in the congestion report. The first
+# route then keeps what overflow is left, but the flow's incremental pass after it still stops
+# the stage (GRT-0116) until the floorplan or placement gives M6 room.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 4 -congestion_report_iter_step 2 -verbose \
+                           -allow_congestion
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 1
 
 # Finishing
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/spmv_engine/pre_final_report.tcl

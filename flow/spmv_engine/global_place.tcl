@@ -29,6 +29,48 @@ global_placement -density 0.75 -timing_driven -skip_io
 $gate setPlacementStatus PLACED
 puts "global_place: [llength [get_cells *]] instances placed"
 
+# Put the first register of each inbound stream bit under its pin at the north centre
+# The x register fans out to all four slices, and global placement pulled it 250 um west of the
+# pins, which took 256 wires along the band past slices 0 and 1 and overflowed global routing
+# there. Under the pins, the stream crosses the band once to each side.
+set stream_flops {}
+foreach bterm [$block getBTerms] {
+  if { ![regexp {^(x_t|rl_t|nz_tvalid|nz_tlast)} [$bterm getName]] || [$bterm getIoType] != "INPUT" } {
+    continue
+  }
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if { [[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] == "D" } {
+      lappend stream_flops [list [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }] $inst]
+    }
+  }
+}
+set row_ends {}
+for { set row 1 } { $row <= 16 } { incr row } {
+  lappend row_ends 0
+}
+foreach entry [lsort -integer -index 0 $stream_flops] {
+  lassign $entry pin_x inst
+  set width [[$inst getMaster] getWidth]
+  set wanted [expr { ($pin_x - $width / 2) / $site_width * $site_width }]
+  set best_row 0
+  set best_x 0
+  for { set row 0 } { $row < 16 } { incr row } {
+    set x [expr { max($wanted, [lindex $row_ends $row]) }]
+    if { $row == 0 || $x < $best_x } {
+      set best_row $row
+      set best_x $x
+    }
+    if { $x == $wanted } {
+      break
+    }
+  }
+  $inst setLocation $best_x [expr { $top_row_y - (2 + $best_row) * [$site getHeight] }]
+  lset row_ends $best_row [expr { $best_x + $width }]
+}
+puts "global_place: [llength $stream_flops] inbound stream registers put under their pins"
+
 # Return the logic that drives some pins, back to registers and ports
 proc fanin_logic { iterms } {
   set cone [dict create]
@@ -59,12 +101,25 @@ proc fanin_logic { iterms } {
   return [dict keys $cone]
 }
 
-# Gather the gate's enable logic and the engine-level flops beside the gate
-# The enable takes the inbound streams' handshakes straight from the pins, which leaves it about
-# half a period, and global placement spreads that logic toward the west column.
+# Gather the engine-level flops, their short data logic and the gate's enable beside the gate
+# The flops take the inbound streams' handshakes from the pins at the north centre, which leaves
+# them about half a period, and global placement spreads that logic toward the west column. The
+# wide activity cones from the units stay where the placer put them. The core reset synchronizer
+# joins them beside its pin, because its output also holds the stream readies low in reset, and
+# placed in the west column it missed their output budget by 285 ps.
 set engine_flops [lmap inst [$block getInsts] {
-  expr { [string match u_clock.* [$inst getName]] && [[$inst getMaster] isSequential] ? $inst : [continue] } }]
+  expr { [regexp {^(u_clock\.|u_reset\.u_core_sync\.)} [$inst getName]]
+         && [[$inst getMaster] isSequential] ? $inst : [continue] } }]
 set gathered [concat $engine_flops [fanin_logic [list [$gate findITerm ENA]]]]
+foreach inst $engine_flops {
+  if { [$inst findITerm D] != "NULL" } {
+    set cone [fanin_logic [list [$inst findITerm D]]]
+    if { [llength $cone] <= 40 } {
+      lappend gathered {*}$cone
+    }
+  }
+}
+set gathered [lsort -unique $gathered]
 set index 0
 foreach inst $gathered {
   set offset [expr { (($index % 2) ? 1 : -1) * (2 + ($index / 2) % 20) * 1000 }]
@@ -72,6 +127,6 @@ foreach inst $gathered {
   $inst setLocation [expr { $gate_x + $offset }] [expr { $top_row_y - $row * [$site getHeight] }]
   incr index
 }
-puts "global_place: [llength $gathered] cells of the gate's enable gathered beside it"
+puts "global_place: [llength $gathered] engine-level flops and logic cells gathered beside the gate"
 
 write_db $::env(ENGINE_OUT)

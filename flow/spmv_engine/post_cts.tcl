@@ -1,4 +1,6 @@
 # spmv_engine repair after the clock tree
+source $::env(PROJECT_DIR)/flow/spmv_engine/legalizer.tcl
+source $::env(PROJECT_DIR)/flow/spmv_engine/clock_arrivals.tcl
 set block [ord::get_db_block]
 
 # Return the leaf nets below a clock net that clock registers, short of any further gate
@@ -53,113 +55,63 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/flow/spmv_engine/flow.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+report_clock_arrivals post_cts "after the tree builder"
 
-# Return the leaf nets of a clock with their registers' mean arrival at SS
-# Buffers on a leaf are the tree builder's dummy loads, so only gates and macros disqualify it.
-proc leaf_arrivals { clock_name } {
-  set leaves {}
-  foreach net [[ord::get_db_block] getNets] {
-    set registers {}
-    set others 0
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] } {
-        continue
-      }
-      set master [[$iterm getInst] getMaster]
-      if { [$master isSequential] && ![string match ICG* [$master getName]]
-           && [[$iterm getMTerm] getName] == "CLK" } {
-        lappend registers [sta::find_pin "[[$iterm getInst] getName]/CLK"]
-      } elseif { [$master isBlock] || [string match ICG* [$master getName]] } {
-        incr others
-      }
-    }
-    if { [llength $registers] == 0 || $others > 0 } {
-      continue
-    }
-    set pins $registers
-    if { $clock_name ni [lmap clock [get_property [lindex $pins 0] clocks] { get_property $clock full_name }] } {
-      continue
-    }
-    set total 0.0
-    foreach pin $pins {
-      set total [expr { $total + [get_property $pin arrival_max_rise] }]
-    }
-    lappend leaves [list $net [expr { $total / [llength $pins] }]]
-  }
-  return $leaves
-}
-
-# Balance the leaves of the core clock
-# The tree builder clocks the gates' branches up to 400 ps apart, since it balances the gates
-# against one another without their own branches. Chains of buffers ahead of the early leaves'
-# drivers bring them near the third quartile of the leaves, in two rounds that each insert a
-# little less than the gap, so that hold repair faces skew, not a tree.
-set leaves [leaf_arrivals clk]
-set means [lsort -real [lmap leaf $leaves { lindex $leaf 1 }]]
-set target [lindex $means [expr { 3 * [llength $means] / 4 }]]
-
-# Shorten the tree builder's delay chains ahead of the leaves later than the target
-set late_chain [dict create]
-foreach leaf $leaves {
-  lassign $leaf net arrival
-  if { $arrival < $target + 40 } {
-    continue
-  }
-  while { $net != "NULL" } {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set driver [$iterm getInst]
-      }
-    }
-    if { $driver == "" || [$driver findITerm A] == "NULL" } {
-      break
-    }
-    if { [string match delaybuf_* [$driver getName]] } {
-      dict set late_chain [$driver getName] [expr { max($arrival - $target,
-        [dict exists $late_chain [$driver getName]] ? [dict get $late_chain [$driver getName]] : 0) }]
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-}
-if { [dict size $late_chain] > 0 } {
-  set excess [tcl::mathfunc::min {*}[dict values $late_chain]]
-  set removed [lrange [lsort [dict keys $late_chain]] 0 [expr { int($excess / 25.0) - 1 }]]
-  if { [llength $removed] > 0 } {
-    remove_buffers {*}$removed
+# Balance each slice's clock pin against the mean latency of its view
+# The tree builder balances a slice against its view's maximum latency, which leaves its
+# earliest registers about 180 ps ahead of the top's and its outputs short of hold. A short
+# chain at the pin brings the slice's mean latency to the top registers' mean arrival.
+lassign [view_latency $::env(ENGINE_SLICE_VIEW_DIR)/spmv_slice_slow.lib] view_min view_max
+set view_mean [expr { ($view_min + $view_max) / 2 }]
+set register_mean [lindex [arrival_spread [register_clock_pins clk]] 0]
+puts [format "post_cts: slice view latency %.0f to %.0f ps at SS, target pin arrival %.0f ps" \
+  $view_min $view_max [expr { $register_mean - $view_mean }]]
+foreach slice [slice_insts] {
+  set pin_name "[$slice getName]/clk"
+  set added 0
+  while { $added < 20 && $register_mean - $view_mean - [pin_arrival $pin_name] > 12.0 } {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [sta::find_pin $pin_name] \
+      -buffer_name [$slice getName]_clock_delay
     estimate_parasitics -placement
+    incr added
   }
-  puts "post_cts: [llength $removed] of [dict size $late_chain] delay buffers removed ahead of late leaves"
+  puts [format "post_cts: %s clock pin at %.0f ps after %d buffers, its registers' mean %.0f ps" \
+    [$slice getName] [pin_arrival $pin_name] $added [expr { [pin_arrival $pin_name] + $view_mean }]]
 }
-set inserted 0
-foreach step { 30.0 25.0 } {
-  foreach leaf [leaf_arrivals clk] {
-    lassign $leaf net arrival
-    set count [expr { int(($target - $arrival) / $step) }]
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set driver [$iterm getInst]
-      }
-    }
-    if { $count < 1 || $driver == "" } {
+
+# Move the gate's enable registers onto an early branch of their own path
+# The engine-level gate sits at the root, and its enable must arrive within the cycle that
+# its clock pin starts. Registers on the ungated clock are delayed by the balancer to the
+# gated registers' latency, so they are hung on the net of their own path whose arrival is
+# nearest half the registers' mean.
+if { [info exists ::env(ENGINE_EARLY_CLOCK)] && $::env(ENGINE_EARLY_CLOCK) != "" } {
+  set early_target [expr { $register_mean / 2 }]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { ![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]] } {
       continue
     }
-    set input [$driver findITerm A]
-    if { $input == "NULL" } {
-      set input [$driver findITerm CLK]
+    set matched 0
+    foreach pattern $::env(ENGINE_EARLY_CLOCK) {
+      if { [string match $pattern [$inst getName]] } {
+        set matched 1
+      }
     }
-    set pin [sta::find_pin "[$driver getName]/[[$input getMTerm] getName]"]
-    for { set i 0 } { $i < $count } { incr i } {
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -buffer_name clkdelay_[incr inserted]
+    if { !$matched } {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set best [nearest_upstream_net [$clock_pin getNet] $early_target]
+    if { $best != "" && $best != [$clock_pin getNet] } {
+      $clock_pin disconnect
+      $clock_pin connect $best
+      incr moved
     }
   }
-  detailed_placement
   estimate_parasitics -placement
+  puts [format "post_cts: %d enable registers hung near %.0f ps" $moved $early_target]
 }
-set means [lmap leaf [leaf_arrivals clk] { lindex $leaf 1 }]
-puts "post_cts: $inserted delay buffers toward [format %.0f $target] ps, leaf means of clk now\
-  [format %.0f [tcl::mathfunc::min {*}$means]] to [format %.0f [tcl::mathfunc::max {*}$means]] ps"
 
 # Hang each y RAM's clock pin on the nearest register leaf of its own clock
 foreach entry $::engine_ram_clocks {
@@ -184,13 +136,19 @@ foreach entry $::engine_ram_clocks {
     [format %.1f [expr { $best_distance / 1000.0 }]] um away"
 }
 
+detailed_placement
 estimate_parasitics -placement
+report_clock_arrivals post_cts "after balancing"
 
-# Repair setup at SS
-# Hold is not repaired here. After the leaves are balanced, 4,300 endpoints still miss hold by
-# up to 290 ps, and the north band could not take the 8,000 buffers that repair wanted: even
-# 1,300 of them left cells that the legalizer could not place.
+# Repair setup at SS, then hold at FF with a bounded buffer count
 repair_timing_helper -setup
+detailed_placement
+estimate_parasitics -placement
+puts "post_cts: setup repaired, setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
+  hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+if { [catch { repair_timing_helper -hold -max_buffer_percent $::env(ENGINE_HOLD_BUFFER_PERCENT) } message] } {
+  puts "post_cts: hold repair stopped: $message"
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

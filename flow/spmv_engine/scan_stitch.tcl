@@ -37,10 +37,46 @@ proc port_bits { name } {
   return [lmap bit [lsort -integer -index 0 $bits] { lindex $bit 1 }]
 }
 
+# Remove a net that drives nothing, with the cells that drove only it, back to the tie cells
+proc remove_dead_net { net_name } {
+  set net [[ord::get_db_block] findNet $net_name]
+  if { $net == "NULL" || [llength [$net getBTerms]] > 0 } {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      return
+    }
+  }
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    foreach pin [$inst getITerms] {
+      if { [$pin isOutputSignal] && [$pin getNet] != "NULL" && [$pin getNet] != $net } {
+        return
+      }
+      if { [$pin isInputSignal] && [$pin getNet] != "NULL" } {
+        lappend inputs [[$pin getNet] getName]
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    remove_dead_net $input
+  }
+}
+
 # Drive a scan_out port from a net instead of its tie cell
+# The port's old net keeps the port's name, so its buffer and tie cell are removed with it.
+# Left in place, the written netlist would drive the port from both.
 proc drive_port { port net } {
+  set old_net [$port getNet]
   $port disconnect
   $port connect $net
+  if { $old_net != "NULL" && $old_net != $net } {
+    remove_dead_net [$old_net getName]
+  }
 }
 
 # Return whether a flop is the first stage of a synchronizer, fed by another domain's flop
