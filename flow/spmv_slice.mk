@@ -127,6 +127,7 @@ slice-route: $(SLICE_RESULTS)/5_route.odb
 $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb
 	$(SLICE_ORFS_FINISH) do-finish
 	$(SLICE_ORFS_FINISH) do-gds
+	FINAL_ODB=$(SLICE_RESULTS)/6_final.odb openroad -no_splash -exit flow/spmv_slice/final_names.tcl
 	$(SLICE_COUNT) $(SLICE_RESULTS)/6_final.odb $(SLICE_BUILD)/final_count.json
 
 slice-final: $(SLICE_RESULTS)/6_final.gds

@@ -20,3 +20,6 @@ slice synthesis (first),,,,,,6888.4
 "slice clock tree, read selection fenced into the pin channels (slow setup, fast hold)",-45.0,-219.9,9.2,,,7974.8
 "slice global route trial, read selection fenced, M3 and M5 derated 5% (8 iterations)",,,,1418,,7974.8
 "engine global route, no repair (stopped in extra iteration 19 of 30, overflow left)",,,,not written,,
+"slice clock tree, 12 um pin channels, RAMs clocked ahead (slow setup, fast hold)",-10.6,-13.8,9.4,,,8028.2
+"slice global route, 12 um pin channels, repair in the stage's own hook (slow setup, fast hold)",-22.3,-24.0,9.9,0,,8060.9
+"slice detailed route and final database (0 violations; whole sign-off, SS setup, FF hold after the names stage)",84.1,0.0,-7.3,0,0,8060.9

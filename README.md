@@ -9,49 +9,62 @@ rows take turns on one FP32 accumulator in each slice, after the row interleavin
 et al., "Row-interleaved streaming data flow implementation of Sparse Matrix Vector
 Multiplication in FPGA", section 3.2.
 
-![Placed engine: west column, four slices, north band](runs/spmv_engine_placed.png)
+![Routed slice: logic band, four RAM pairs with their 12 um pin channels](runs/spmv_slice_routed.png)
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 95d7e81 and passes its
-testbench at full throughput, and both levels are placed at 850 MHz. Neither level is
-routed yet, so no GDS, hand-off view or complete sign-off run exists. Every open item stands
-in signoff/pending with its figure and cause.
+The design is **not signed off**. The RTL is frozen at commit 9dbcd1d and passes its
+testbench at full throughput. The slice, `spmv_slice`, is routed with no routing violation,
+has a GDS and its hand-off views, and has had its first whole sign-off run: setup is met at
+every corner, and the misses left are a few hold paths at FF, slew on 376 pins, and the
+sign-off record. The engine, `spmv_engine`, is placed and has its clock tree, but global
+routing overflows on M6 over the slices, so it has no routed database, GDS or whole
+sign-off run yet. Every open item stands in signoff/pending with its figure and cause.
+
+Slice figures are from `build/signoff/spmv_slice_full` (the whole run, commit 7b4ecff's
+flow on the routed database of `make slice-final`) and `build/signoff/spmv_slice_names`
+(parasitics, timing, power and IR again after the final names stage, which renames the 24
+scan port buffers and nets that OpenSTA's SPEF reader could not match). Engine figures are
+from runs/spmv_engine_clock_1.rst and runs/spmv_engine_route_2.rst, on an abstract of the
+slice's clock-tree database, so they are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, workload run | at least 15.8 nonzeros a cycle | 15.987 | bench, `build/signoff/lead_bench2`, RTL 95d7e81 |
+| Throughput, workload run | at least 15.8 nonzeros a cycle | 15.987 | bench in `spmv_slice_full` |
 | Throughput, rows of four nonzeros | 16 | 16.000 | same |
-| Bench runs on the RTL | all pass | 11 of 11 | same |
-| Line and branch coverage | at least 90% each | 99.3%, 98.4% | `build/signoff/lead_coverage`, RTL 95d7e81 |
-| Mutants caught, all modules | at least 85% | engine 76.7% (23 of 30), slice 83.3% (25 of 30): open | `ci_engine_function` at e732ce9, `spmv_slice_full` at d1d7d86 |
-| Control outputs after reset, four-state run | none unknown | none unknown in 424 checks | `make check-four-state`, 95d7e81 |
-| Slice placed timing at SS, ideal clock | WNS at least -59 ps | +130.1 ps | runs/spmv_slice_placement_1.rst |
-| Engine placed timing at SS, ideal clock | WNS at least -59 ps | -34.2 ps (slice abstract from its placement); -148.5 ps with the abstract of the slice's tree: open | runs/spmv_engine_placement_2.rst |
-| Setup and hold, both modes, SS and FF, routed | met | not routed; after the engine's tree func setup -799.5 ps, hold -405.5 ps: open | runs/spmv_engine_route_1.rst |
-| Slice global route | no overflow | 1,418 at the RAM pin channels: open | runs/spmv_slice_route_1.rst |
-| SLVT share | at most 32% of cells | slice 25.5% after its tree; engine with slices 28.3% placed | runs/spmv_slice_route_1.rst, `make check-slvt` |
-| Flops behind a clock gate | at least 92% | slice 99.7%, whole engine 99.4% | `make check-clock-gating` on the placed databases |
-| SRAM enables in idle cycles | none | none in 4,137 idle cycles, every x bank enable from a nonzero or a write | `make check-ram-enables` |
-| Utilization | slice 54%, engine 52% | slice 52.1%, engine 48.7% (placed) | `make check-utilization` |
-| Idle power / full load | at most 15% | not measured: no final netlist | |
-| 40% duty power / full load | at most 55% | not measured: no final netlist | |
-| Static IR drop at 1.25 x full load | 3% (0.6% slice, 1.8% top) | not measured: no routed grid | |
-| Slice cells (first synthesis) | about 26,000 | 52,783 | runs/runs.csv |
-| Top cells (first synthesis) | about 14,000 | 14,063 | runs/runs.csv |
+| Bench runs, RTL and final slice netlist | all pass | 11 of 11 on RTL; gate simulation of the final slice passes | same |
+| Line and branch coverage | at least 90% each | 99.8%, 99.5% | `build/signoff/engine_coverage`, commit 6f10466 |
+| Mutants caught | at least 85% | engine 90% (27 of 30), slice 90% (27 of 30) | CI run at commit 3231f3f, `spmv_slice_full` |
+| Control outputs after reset, four-state run | none unknown | none unknown in 424 checks | `make check-four-state` in CI |
+| Slice setup, both modes, SS, TT and FF, routed | met | worst +84.1 ps at SS | `spmv_slice_full`, `spmv_slice_names` |
+| Slice hold, both modes, routed | met | SS and TT met; FF -7.3 ps on 19 x data input paths: open | `spmv_slice_names` |
+| Slice slew, capacitance, fanout | within limits | 376 pins over the 320 ps slew limit (worst 565 ps): open | `spmv_slice_full` |
+| Slice DRC, LVS, antennas, routing, grid | clean | pass | `spmv_slice_full` |
+| Engine setup and hold after its tree | met | func SS setup -326.7 ps, hold -693.8 ps: open | runs/spmv_engine_clock_1.rst |
+| Engine gate's enable after the tree | met | +161.1 ps (was -799.5 ps) | runs/spmv_engine_clock_1.rst |
+| Engine global route | no overflow | 497,234 after 4 rounds, mostly M6 over the slices: open | runs/spmv_engine_route_2.rst |
+| SLVT share | at most 32% of cells | slice 25.2% routed | `make slice-final` |
+| Flops behind a clock gate | at least 92% | slice 99.7%, whole engine 99.4% (placed, first pass) | `make check-clock-gating` |
+| SRAM enables in idle cycles | none | none in 4,137 idle cycles, every x bank enable from a nonzero or a write (first pass) | `make check-ram-enables` |
+| Utilization | slice 54%, engine 52% | slice 51.7% placed, engine 51.1% placed | `make slice-check`, runs/spmv_engine_route_2.rst |
+| Idle power / full load, standard cells | at most 15% | slice alone 1.1% (0.305 of 28.08 mW); engine not measured: open | `build/signoff/spmv_slice_power_idle`, `spmv_slice_names` (full load) |
+| 40% duty power / full load, standard cells | at most 55% | slice alone 46.8% (13.13 of 28.08 mW); engine not measured: open | `build/signoff/spmv_slice_power_duty40`, `spmv_slice_names` |
+| Static IR drop at 1.25 x full load | 3% (0.6% slice, 1.8% top) | slice 0.23% (VDD 1.61 mV) at full load against its 0.6% share; engine not measured: open | `spmv_slice_names` |
+| Slice cells (synthesis) | about 26,000 | 49,447 in the netlist that sign-off reads, 61,924 routed | `spmv_slice_full` |
+| Top cells (placed, with the tree) | about 14,000 | 24,037 | runs/spmv_engine_clock_1.rst |
 
-The slice has twice the specification's estimated cells, so the engine comes to about
-225,000 cells against about 118,000. `LANES` stays 4, because three lanes can reach only
-12 nonzeros a cycle against the goal of 15.8. The main open items are these:
+The slice has about twice the specification's estimated cells. `LANES` stays 4, because
+three lanes can reach only 12 nonzeros a cycle against the goal of 15.8. The main open
+items are these:
 
-- The slice's RAM pin channels (6 to 8 um in the plan) have fewer vertical tracks at their
-  mouths than the nets that leave them. Fencing each pair's read selection into its channel
-  cut global-route overflow from 13,836 to 1,418. A 14 um channel gave 1,349. The channel
-  width or the read-select structure has to change before the slice can route.
-- The engine-level clock gate sits at the clock root and takes its enable in the same cycle
-  from registers about 1.1 ns later on the tree and from the inbound pins, which misses
-  setup by 800 ps. This needs a design change.
-- Hold repair at the engine overfills the north band.
+- The engine's global route overflows where M6, the only horizontal layer over the slices,
+  must carry the strip's long wires along the slices' north edges, where all of each
+  slice's 560 pins stand. Fewer wires along the band and less crowding by the tree's
+  buffers are the next steps (runs/spmv_engine_route_2.rst).
+- The engine's tree leaves its registers about 1.1 ns after the clock pin, set by the
+  slices' branch and their own latency, and hold is not repaired.
+- The slice needs a repair pass on its routed parasitics for slew and for the FF hold
+  paths, then a sign-off run with `--record`.
 
 ## Using the repository
 
@@ -62,14 +75,18 @@ The test command, which CI runs, is
 It runs the reference model's tests, the four-state reset run, `signoff` on both levels
 for the lock, the design description and the testbench (with mutants on the engine), the
 slice flow through placement with the floorplan and scan check and the placement gate, and
-sign-off's early run on each level. From a clean clone at commit e58555a it passed in
-27 minutes on this machine, against an aim of 20.
+sign-off's early run on each level. From a clean clone at commit 3231f3f with an empty
+HOME it passed in 31 minutes on this machine, against an aim of 20, while other runs shared
+the machine.
 
 | Command | What it does |
 |---|---|
 | `make cases` | regenerates tests/cases from the reference model |
 | `make slice-place`, `make engine-place` | runs one level's flow through detailed placement |
 | `make slice-cts`, `make engine-cts` | clock tree of one level |
+| `make slice-final` | the slice through routing to its final database and GDS (about four hours on six threads) |
+| `make slice-views` | the slice's LEF, netlist, and Liberty and SPEF at each corner, one OpenROAD session a corner |
+| `make check-flat-timing` | the engine timed flat with the slices' netlists and both levels' SPEF |
 | `make own-checks` | the project's own checks on the newest databases |
 | `make signoff` | every level to GDS, then `signoff` on both levels and the own checks |
 | `make views` | hand-off views: the slice's LEF, Liberty, netlist and SPEF, and the engine's GDS |
@@ -79,7 +96,9 @@ The project needs these installed tools: `signoff` (the sign-off command, config
 signoff/), OpenROAD and OpenROAD-flow-scripts (in `$FLOW_HOME`) with the ASAP7 platform,
 Yosys with read_slang, OpenSTA, Verilator 5, Icarus Verilog, KLayout and Python 3 with
 NumPy. Only `SIGNOFF PASS` from `signoff` counts as signed off. `make signoff` and
-`make views` do not get through yet, because the slice does not route (see Status).
+`make views` do not get through yet, because the engine does not route (see Status).
+`make check-flat-timing` and the engine's power runs wait for the engine's final database,
+so the engine's power ratios and IR drop have not been measured.
 
 ## Where things are
 
