@@ -196,6 +196,21 @@ The shares are the slice's alone, worked out from the three reports. The project
 ratio check (``make check-power-ratio``) combines both levels and fails until the
 engine has a final netlist.
 
+Hand-off views
+--------------
+
+``make slice-views`` wrote the LEF, the netlist, and a Liberty view and SPEF for each of
+SS, TT and FF from the renamed final database, one OpenROAD session a corner, with the
+functional constraints and no port driver. Each session's own figures::
+
+    figures views_slow corner slow wns 84.1 tns 0.0 hold 18.1
+    figures views_slow clock slow mean 433.7 min 366.8 max 483.6 port_register_off 49.9 at rl_length_q[8]$_DFFE_PP_/CLK
+    figures views_typical corner typical wns 390.7 tns 0.0 hold 7.0
+    figures views_fast corner fast wns 501.9 tns 0.0 hold -12.3
+
+Without the port driver the FF hold of the x data input paths reads 5 ps worse than in
+sign-off.
+
 Not done or not checked
 -----------------------
 

@@ -36,6 +36,7 @@ slice's clock-tree database, so they are estimates.
 | Line and branch coverage | at least 90% each | 99.8%, 99.5% | `build/signoff/engine_coverage`, commit 6f10466 |
 | Mutants caught | at least 85% | engine 90% (27 of 30), slice 90% (27 of 30) | CI run at commit 3231f3f, `spmv_slice_full` |
 | Control outputs after reset, four-state run | none unknown | none unknown in 424 checks | `make check-four-state` in CI |
+| Scan shift through every chain | every chain shifts | slice 8 chains of 885 to 886 flops on the routed slice; engine 40 chains on the placed engine | `make check-scan-slice`, `make check-scan-engine`, commit 648843e and 3231f3f |
 | Slice setup, both modes, SS, TT and FF, routed | met | worst +84.1 ps at SS | `spmv_slice_full`, `spmv_slice_names` |
 | Slice hold, both modes, routed | met | SS and TT met; FF -7.3 ps on 19 x data input paths: open | `spmv_slice_names` |
 | Slice slew, capacitance, fanout | within limits | 376 pins over the 320 ps slew limit (worst 565 ps): open | `spmv_slice_full` |
@@ -43,10 +44,10 @@ slice's clock-tree database, so they are estimates.
 | Engine setup and hold after its tree | met | func SS setup -326.7 ps, hold -693.8 ps: open | runs/spmv_engine_clock_1.rst |
 | Engine gate's enable after the tree | met | +161.1 ps (was -799.5 ps) | runs/spmv_engine_clock_1.rst |
 | Engine global route | no overflow | 497,234 after 4 rounds, mostly M6 over the slices: open | runs/spmv_engine_route_2.rst |
-| SLVT share | at most 32% of cells | slice 25.2% routed | `make slice-final` |
-| Flops behind a clock gate | at least 92% | slice 99.7%, whole engine 99.4% (placed, first pass) | `make check-clock-gating` |
-| SRAM enables in idle cycles | none | none in 4,137 idle cycles, every x bank enable from a nonzero or a write (first pass) | `make check-ram-enables` |
-| Utilization | slice 54%, engine 52% | slice 51.7% placed, engine 51.1% placed | `make slice-check`, runs/spmv_engine_route_2.rst |
+| SLVT share | at most 32% of cells | slice 25.2% routed; engine with its slices 23.7% (engine placed) | `make check-slvt`, commit 648843e |
+| Flops behind a clock gate | at least 92%, gates at engine, slice and lane level | slice 99.7% routed, whole engine 99.4% (engine placed), all three levels found | `make check-clock-gating`, commit 648843e |
+| SRAM enables in idle cycles | none | none in 4,137 idle cycles of each of two cases, every x bank enable from a nonzero or a write | `make check-ram-enables`, commit 648843e |
+| Utilization | slice 54%, engine 52% | slice 55.1% routed, engine 51.5% placed | `make check-utilization`, commit 648843e |
 | Idle power / full load, standard cells | at most 15% | slice alone 1.1% (0.305 of 28.08 mW); engine not measured: open | `build/signoff/spmv_slice_power_idle`, `spmv_slice_names` (full load) |
 | 40% duty power / full load, standard cells | at most 55% | slice alone 46.8% (13.13 of 28.08 mW); engine not measured: open | `build/signoff/spmv_slice_power_duty40`, `spmv_slice_names` |
 | Static IR drop at 1.25 x full load | 3% (0.6% slice, 1.8% top) | slice 0.23% (VDD 1.61 mV) at full load against its 0.6% share; engine not measured: open | `spmv_slice_names` |
