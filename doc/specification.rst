@@ -513,8 +513,8 @@ Sizes
 ~~~~~
 
 Utilization counts every standard cell and every RAM over the core: 54% in a slice and
-52% at the engine, slices included. The sizes follow from the frozen netlists (commit
-95d7e81) and are recomputed by the flow from each synthesis.
+52% at the engine, slices included. The outlines below follow from the netlists of the
+RTL frozen at commit 9dbcd1d, and the flow recomputes them from each synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -523,22 +523,20 @@ Utilization counts every standard cell and every RAM over the core: 54% in a sli
      - From the netlist
      - Outline
    * - ``spmv_slice``
-     - 52,783 cells (6,888 um2) with 20% growth for scan, tree and repair, and eight x RAMs
-       (11,236 um2)
-     - core 196.02 x 184.41 um, die 198.18 x 186.57 um
+     - 49,447 cells in the synthesized netlist, with 20% growth for scan, tree and repair,
+       and eight x RAMs (11,236 um2); 61,924 cells once routed
+     - core 196.02 x 179.82 um, die 198.18 x 181.98 um (55.1% once routed)
    * - ``spmv_engine``
      - four slices, the top's cells and eight y RAMs
-     - core 862.7 x 194.7 um, die 864.9 x 196.8 um (4.39 to 1)
+     - core 862.70 x 190.08 um, die 864.86 x 192.24 um (4.50 to 1, 51.5% placed)
 
 The slice's width is not set by its RAM row, which needs 174.85 um (four pairs of
-2 x 16.72 um around a 7.56 um pin channel, three gaps and two edges, or 192.5 um with
-12 um channels). It is set so that
-the engine comes near 4.5 to 1: a west column of about 56 um, four slices and three
-channels of 4 um give 852 um against a height of the slice plus an 8.1 um north band.
-The north band grew from the planned 5 um because the pipeline registers and repeaters
-that run along the strip did not fit in 5 um (see the engine's placement record). The
-engine's utilization is then 48.3%, under the 52% target, because the slice row, not the
-area, sets the strip's width.
+2 x 16.72 um around a 7.56 um pin channel, three gaps and two edges), or 192.5 um with
+the 12 um channels. It is set so that the engine comes near 4.5 to 1: a west column, four
+slices and three channels of at most 4 um give about 863 um against the height of the
+slice plus a north band of about 8 um. The north band grew from the planned 5 um because
+the pipeline registers and repeaters that run along the strip did not fit in 5 um (see
+the engine's placement record).
 
 Throughput
 ----------
