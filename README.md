@@ -76,9 +76,9 @@ The test command, which CI runs, is
 It runs the reference model's tests, the four-state reset run, `signoff` on both levels
 for the lock, the design description and the testbench (with mutants on the engine), the
 slice flow through placement with the floorplan and scan check and the placement gate, and
-sign-off's early run on each level. From a clean clone at commit 3231f3f with an empty
-HOME it passed in 31 minutes on this machine, against an aim of 20, while other runs shared
-the machine.
+sign-off's early run on each level. From a clean clone at commit 648843e with an empty
+HOME it passed in 29.5 minutes on this machine, against an aim of 20, while other runs shared
+the machine. Slice synthesis and placement take about 25 of them.
 
 | Command | What it does |
 |---|---|
