@@ -38,3 +38,7 @@ slice synthesis (first),,,,,,6888.4
 "engine tree, nonzero pins over their lanes and the kit's hold buffers (placement parasitics, both corners)",2.2,,4.0,,,
 "engine first global route of that tree (13 rounds)",,,,0,,
 "engine repair on the first route, then a second full route (B): trunk legs detoured, slices' clock pins 105 ps apart",-680.8,-42819.1,-61.9,0,,
+"engine tree, trunk SPEF read over the estimate (trial 1, slice tree-stage abstract): every other net without wire parasitics",32.9,,-24.3,,,
+"engine tree, trunk swapped into the estimate (trial 2, same views)",-38.7,,4.6,,,
+"engine first global route of trial 2 (15 rounds), then repair on its parasitics",1.7,,-28.6,0,,
+"engine second full route after repair (trial 2): overflow after 30 rounds, stopped",,,,170,,

@@ -1,6 +1,11 @@
 Engine trunk drawn before global route
 ======================================
 
+Note added later: the sessions and stages of this record read the trunk's SPEF over the
+estimate, which left every other net without wire parasitics (*Engine parasitics with the
+trunk's own route*). Its timing and clock-arrival figures were made in that view and are
+superseded there.
+
 The previous record (*Engine global route with the designed clock network*) found that the
 first full global route already moves the slices' clock branch by about 100 ps. These runs
 find where, and draw the trunk's wires before the rest of the engine is routed. All runs

@@ -8,8 +8,8 @@
 # routes around it.
 #
 # The global router gives a net with wires no parasitics of its own. The trunk's parasitics
-# are those of its route alone, kept as SPEF in the results, and read again after every
-# estimate (engine_trunk_parasitics).
+# are those of its route alone, kept as SPEF in the results, and swapped into every estimate
+# (engine_estimate).
 
 # The trunk's layers: double width and spacing hold on M6 and M7 (clock_plan.tcl)
 set ::clock_plan(trunk_layers) {M6 M7}
@@ -32,28 +32,103 @@ proc engine_trunk_spef { } {
   return $::env(RESULTS_DIR)/4_cts_trunk.spef
 }
 
-# Read the trunk's parasitics over the estimate's, after an estimate of either kind. With
-# several corners the estimate writes one file a corner (4_cts_trunk_CORNER.spef).
-proc engine_trunk_parasitics { } {
+# Estimate every net's parasitics (placement or global_routing), with the trunk's own
+# parasitics in place of its estimate. read_spef replaces the whole parasitic view of a
+# corner, so a SPEF of the trunk read over an estimate left every other net without wire
+# parasitics. The estimate is therefore written as SPEF, the trunk's nets are swapped in, and
+# the whole file is read. Repair afterwards estimates the nets it changes into this view.
+proc engine_estimate { kind } {
   set corners {}
   if { [info exists ::env(CORNERS)] } {
     set corners $::env(CORNERS)
   }
+  set estimate $::env(RESULTS_DIR)/estimate.spef
+  estimate_parasitics -$kind -spef_file $estimate
+  set expected [engine_unannotated]
   if { [llength $corners] == 0 } {
-    set file [engine_trunk_spef]
-    if { ![file exists $file] } {
-      error "clock_trunk_route: no trunk parasitics in $file"
-    }
-    read_spef $file
-    return
+    set corners {{}}
   }
   foreach corner $corners {
-    set file [file rootname [engine_trunk_spef]]_$corner.spef
-    if { ![file exists $file] } {
-      error "clock_trunk_route: no trunk parasitics for corner $corner in $file"
+    set suffix [expr { $corner == "" ? "" : "_$corner" }]
+    set trunk [file rootname [engine_trunk_spef]]$suffix.spef
+    set written [file rootname $estimate]$suffix.spef
+    foreach file [list $trunk $written] {
+      if { ![file exists $file] } {
+        error "clock_trunk_route: no parasitics in $file"
+      }
     }
-    read_spef -corner $corner $file
+    set merged [file rootname $estimate]_trunk$suffix.spef
+    set count [engine_merge_spef $written $trunk $merged]
+    if { $corner == "" } {
+      read_spef $merged
+    } else {
+      read_spef -corner $corner $merged
+    }
   }
+  engine_check_annotation $expected
+  puts "clock_trunk_route: $kind estimate read with $count trunk nets from their own route"
+}
+
+# Return the number of drivers without parasitics
+proc engine_unannotated { } {
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set report [sta::redirect_string_end]
+  if { ![regexp {Found (\d+) unannotated drivers} $report -> count] } {
+    error "clock_trunk_route: no count in the parasitic annotation report"
+  }
+  return $count
+}
+
+# Fail when more drivers lack parasitics than after the estimate alone
+proc engine_check_annotation { expected } {
+  set count [engine_unannotated]
+  if { $count > $expected } {
+    error "clock_trunk_route: $count drivers without parasitics after the trunk was read, $expected after the estimate"
+  }
+}
+
+# Write ESTIMATE to MERGED with the nets of TRUNK taken from TRUNK; return their count
+proc engine_merge_spef { estimate trunk merged } {
+  set channel [open $trunk]
+  set blocks [dict create]
+  set name ""
+  while { [gets $channel line] >= 0 } {
+    if { [regexp {^\*D_NET (\S+)} $line -> name] } {
+      dict set blocks $name $line\n
+    } elseif { $name != "" } {
+      dict append blocks $name $line\n
+      if { $line == "*END" } {
+        set name ""
+      }
+    }
+  }
+  close $channel
+  if { [dict size $blocks] == 0 } {
+    error "clock_trunk_route: no nets in $trunk"
+  }
+
+  # Copy the estimate without the trunk's nets, then add the trunk's
+  set input [open $estimate]
+  set output [open $merged w]
+  set skip 0
+  while { [gets $input line] >= 0 } {
+    if { [regexp {^\*D_NET (\S+)} $line -> name] && [dict exists $blocks $name] } {
+      set skip 1
+    }
+    if { !$skip } {
+      puts $output $line
+    } elseif { $line == "*END" } {
+      set skip 0
+    }
+  }
+  close $input
+  puts $output ""
+  dict for { name block } $blocks {
+    puts $output $block
+  }
+  close $output
+  return [dict size $blocks]
 }
 
 # The delay section's nets: its stages' outputs. Setting the section removes the stages after

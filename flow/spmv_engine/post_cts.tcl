@@ -16,8 +16,7 @@ set_wire_rc -clock -layers $::clock_plan(layers)
 # balance read the estimate instead, and the trunk's route then left the taps at the west
 # end about 90 ps later than those at the east end (scan hold -96 ps after hold repair).
 engine_route_trunk_alone skip
-estimate_parasitics -placement
-engine_trunk_parasitics
+engine_estimate placement
 report_clock_plan post_cts_tree $view_dir
 
 # Return the registers below a clock net, through buffers
@@ -136,8 +135,7 @@ proc balance_groups { } {
 }
 balance_groups
 detailed_placement
-estimate_parasitics -placement
-engine_trunk_parasitics
+engine_estimate placement
 
 # Set the delay section so that the top's registers lead the slices' by the aim at FF
 set figures [report_clock_plan post_cts_balanced $view_dir]
@@ -182,25 +180,21 @@ foreach inst [$block getInsts] {
 
 # Route the delay section's remaining nets with the rest of the trunk, now that it is set
 engine_route_trunk_alone only
-estimate_parasitics -placement
-engine_trunk_parasitics
+engine_estimate placement
 
 # Read the constraints again, so that the port delays count from the balanced tree
 read_sdc $::env(PROJECT_DIR)/flow/spmv_engine/flow.sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-engine_trunk_parasitics
+engine_estimate placement
 report_clock_plan post_cts_section $view_dir
 
 # Repair slew and capacitance, then setup at SS, then hold at both corners
 repair_design
 detailed_placement
-estimate_parasitics -placement
-engine_trunk_parasitics
+engine_estimate placement
 repair_timing_helper -setup
 detailed_placement
-estimate_parasitics -placement
-engine_trunk_parasitics
+engine_estimate placement
 puts "post_cts: setup repaired, setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
   hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 set cells_before [llength [$block getInsts]]
@@ -208,8 +202,7 @@ source $::env(PROJECT_DIR)/flow/spmv_engine/hold_cells.tcl
 engine_repair_hold -max_buffer_percent $::env(ENGINE_HOLD_BUFFER_PERCENT)
 detailed_placement
 check_placement -verbose
-estimate_parasitics -placement
-engine_trunk_parasitics
+engine_estimate placement
 puts "post_cts: [expr { [llength [$block getInsts]] - $cells_before }] cells added by hold repair"
 puts "post_cts: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
   hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"

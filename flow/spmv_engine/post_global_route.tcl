@@ -5,8 +5,7 @@ source $::env(PROJECT_DIR)/flow/spmv_engine/clock_trunk_route.tcl
 
 # Read the constraints again, so that the port delays count from the routed tree, with the
 # trunk's parasitics from its own route over the global route's estimate
-estimate_parasitics -global_routing
-engine_trunk_parasitics
+engine_estimate global_routing
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/flow/spmv_engine/flow.sdc
 set_propagated_clock [all_clocks]
@@ -19,13 +18,15 @@ set trial [expr { [info exists ::env(ENGINE_GRT_TRIAL)] && $::env(ENGINE_GRT_TRI
 # legs, and the slices' clock pins came 105 ps apart.) The incremental pass after repair
 # stopped on congestion (GRT-0232) on the drawn trunk's first route, and sat in the maze
 # router for over an hour on the earlier one.
+# The resizer reroutes the nets it changes incrementally, and that route stops the stage on
+# any overflow (GRT-0232), so it keeps its overflow here; the second full route below runs
+# without that allowance and fails the stage if overflow is left.
 if { !$trial } {
-  estimate_parasitics -global_routing
-  engine_trunk_parasitics
+  grt::set_allow_congestion 1
+  engine_estimate global_routing
   repair_design_helper
   detailed_placement
-  estimate_parasitics -global_routing
-  engine_trunk_parasitics
+  engine_estimate global_routing
   repair_timing_helper -setup
   set cells_before [llength [$block getInsts]]
   engine_repair_hold -max_buffer_percent $::env(ENGINE_HOLD_BUFFER_PERCENT)
@@ -33,19 +34,16 @@ if { !$trial } {
   check_placement -verbose
   puts "post_global_route: [expr { [llength [$block getInsts]] - $cells_before }] cells added by hold repair on the first route"
   global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
-  estimate_parasitics -global_routing
-  engine_trunk_parasitics
+  engine_estimate global_routing
   puts [format "post_global_route: after repair and a second full route, setup %.1f ps, hold %.1f ps, worst of both corners" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 
 # Compare the registers' clock arrivals with the tree's placement estimate
 set registers [register_clock_pins clk]
-estimate_parasitics -placement
-engine_trunk_parasitics
+engine_estimate placement
 set estimated [lmap pin $registers { get_property $pin arrival_max_rise }]
-estimate_parasitics -global_routing
-engine_trunk_parasitics
+engine_estimate global_routing
 set routed [lmap pin $registers { get_property $pin arrival_max_rise }]
 set worst_ratio 0
 foreach before $estimated after $routed {
