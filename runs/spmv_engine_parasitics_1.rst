@@ -73,8 +73,8 @@ runs without that allowance, so the stage still fails if overflow is left.
 Results
 -------
 
-Both trials ran on the same views. Trial 1 is the flow of commit c740d04, trial 2 the flow
-with the fix. Figures are worst of both corners unless a corner is named.
+Both trials ran on the same views. Trial 1 is the flow of commit c740d04, trial 2 the flow of
+commit ffd4ab1, with the fix. Figures are worst of both corners unless a corner is named.
 
 .. list-table:: Tree stage (``post_cts``)
    :header-rows: 1

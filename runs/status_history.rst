@@ -4,6 +4,92 @@ Status history
 The README gives the current status. This record keeps the status narratives that it held
 before, newest first, with the commits and runs that their figures came from.
 
+Status at commit c740d04
+------------------------
+
+This is the README's status section as it stood at commit c740d04, when the slice had been
+rebuilt and signed off on a new machine and the engine's global route stopped in hold repair.
+It is kept as written there, in the README's Markdown.
+
+::
+
+    The slice is signed off; the engine is not. Every engine miss stands in signoff/pending
+    with its figure and cause. The RTL is frozen (engine at commit cefce26, slice at commit
+    95d7e81), and both levels pass their testbench at full throughput.
+
+    The slice's final result is its ECO on the routed slice (`SLICE_FINAL`, default `eco`),
+    which pulls the port registers' clock branches back to the mean and repairs slew, capacitance
+    and hold. Rebuilt from synthesis with `make slice-final-result slice-views` at commit
+    22d5f99's flow, its whole run `spmv_slice_s16` (`signoff run signoff/spmv_slice.toml
+    --record`) ended `SIGNOFF PASS spmv_slice` (runs/spmv_slice_route_5.rst): setup +2.0 ps at
+    SS, hold +6.5 ps at FF, port registers within 32.2 ps of their mean at SS, no slew miss,
+    IR drop 0.36%, 73.11 mW at full load. Hold at FF stays under the 8 ps that the engine's
+    flat timing calls for, and flat timing has not been run on this slice.
+
+    The engine's clock network is designed from the floorplan (specification, *Engine clock
+    network*): a trunk placed before global placement, clock gates copied to each tap, the tree
+    builder only below the taps and measured balancing after it. After the tree every port
+    register lies within 36 ps of the registers' mean at SS and 24 ps at FF, and the slices'
+    clock pins within 1 ps. Two changes cleared the band's centre for global routing: the
+    nonzero pins now stand over each lane's own slice pins, and hold repair uses the kit's hold
+    buffers, which took the hold cells after the tree from 4,765 to 2,396. The first global
+    route now ends without overflow after 13 rounds (runs/spmv_engine_global_route_6.rst).
+    The trunk's nets are now routed alone at the end of the tree stage, so that no later route
+    detours them (runs/spmv_engine_global_route_7.rst). The repair after the first route is
+    still open: on the rebuilt slice's base views, hold repair on the first route's parasitics
+    (1,140 endpoints, worst -91.8 ps at scan inputs) inserted no buffer and the stage stopped
+    with GRT-0232 before its second full route. The engine has therefore not
+    been routed on this flow, and its routed figures below are from the route of commit
+    1eb7c75's flow, whose databases are from an earlier machine.
+
+    | Target | Limit | Measured | Run and commit |
+    |---|---|---|---|
+    | Throughput, workload run | at least 15.8 nonzeros a cycle | 15.987 | bench of `engine_function4`, commit ccb8da1 |
+    | Throughput, rows of four nonzeros | at least 15.8 | 16.000 | same |
+    | Engine bench, line and branch coverage | all pass; at least 90% each | 15 of 15; lines 99.84%, branches 99.83% | `engine_function4`, commit ccb8da1 |
+    | Engine mutants caught | at least 85% | 93.3% (control 90%) | `engine_function4`, commit ccb8da1 |
+    | Control outputs after reset, four-state run | none unknown | none unknown in 424 checks | `make check-four-state` in CI |
+    | Slice bench, coverage, mutants | all pass; 90% each; 85% | 14 of 14 and 22 of 22 gate-level runs; lines 99.72%, branches 99.71%; 93.3% (control 85%) | `spmv_slice_full4`, commit 9e08319 (slice flow of commit db2b45f) |
+    | Slice setup and hold, routed, both modes, SS, TT and FF | met | pass (setup +2.0 ps, hold +6.5 ps) | `spmv_slice_s16`, SIGNOFF PASS, flow of commit 22d5f99 |
+    | Slice slew, capacitance, fanout | within limits | pass | same |
+    | Slice port registers off their mean | at most 58.8 ps | 32.2 ps at SS: pass | same (runs/spmv_slice_eco_5.rst) |
+    | Slice DRC, LVS, routing, grid, IR | clean; IR within 0.6% | pass; IR 0.36% at full load (73.1 mW) | same |
+    | Slice utilization, SLVT share, clock gating, scan shift | 54% within 4 points; at most 32%; at least 92%; every chain | pass: 57.1%; 22.3%; 134 gates for 7,085 flops; 8 chains | `make check-utilization`, `check-slvt`, `check-clock-gating`, `check-scan-slice` on the ECO slice (runs/spmv_slice_route_5.rst) |
+    | Engine clock, port registers off the mean | at most 59 ps at SS and FF | 36 ps and 24 ps after the tree; 95 ps and 73 ps after a second full global route (repair B), whose trunk legs detoured; routed 388 ps on the earlier clock tree: open | runs/spmv_engine_global_route_6.rst, commit ed7b61e; `spmv_engine_full2`, commit 1eb7c75 |
+    | Engine clock-pin slew | at most 60 ps at TT | 33.4 ps at SS after the tree, 49.4 ps at SS after repair B's second route; routed 484 ps on the earlier tree: open | same |
+    | Engine global route | no overflow, setup within 30 ps | first route: no overflow after 13 rounds; after repair, setup -40.2 ps on the first route's parasitics, and the repaired route is not yet made (incremental pass stopped after 78 minutes; a second full route left setup at -680.8 ps): open | runs/spmv_engine_global_route_6.rst, commit ed7b61e |
+    | Engine setup, hold, routed | met | earlier route: setup -491.3 ps, hold -503.1 ps: open, not routed since | `spmv_engine_full2`, commit 1eb7c75 |
+    | Engine routing, DRC, LVS | clean | earlier route: 11 routing violations, 1 LVS short; DRC passes on its sampled windows: open | `spmv_engine_full2` |
+    | Engine static IR drop at full load | 1.8% a rail | PDNSim with the slice's wider pins: VDD 3.73%, VSS 2.48%; sign-off on the earlier route: 5.80% and 8.27%: open | runs/spmv_engine_ir_2.rst; `spmv_engine_full2` |
+    | Top cells | at most 28,000 | 24,172 standard cells after the tree, 2,396 of them hold buffers; 612 more hold buffers after the first global route | runs/spmv_engine_global_route_6.rst, commit ed7b61e |
+    | Slice power at idle, 40% duty and full load | reported; RAM figures estimated | 25.35, 57.24 and 73.10 mW in all; standard cells 0.31, 13.79 and 29.59 mW | `spmv_slice_power_idle`, `_duty40`, `_workload`, commit 6b3b431 (slice flow of commit db2b45f) |
+    | Power ratios, standard cells | idle at most 15%, 40% duty at most 55% of full load | 1.7% and 47.9% on the earlier route | `make check-power-ratio`, earlier route (runs/status_history.rst) |
+
+    Open items:
+
+    - Slice: hold at FF met by 6.5 ps, under the 8 ps that the engine's flat timing calls for.
+    - Engine global route: the repair after the first route (GRT-0232 during hold repair, runs/spmv_engine_global_route_7.rst). Earlier: The router's incremental pass
+      for its hold buffers in the band's centre runs for over an hour, and a second full route
+      detours the trunk's legs. The first route itself already moves the slices' clock branch
+      by about 100 ps; kept to M6 and M7, the clock nets came within 47 ps in a session of
+      their own. The trunk's legs need a route that congestion cannot move, and the band's
+      centre less load (the row-length pins and their hold buffers).
+    - Engine hold at global route: on the first route's parasitics about 650 endpoints miss
+      hold by up to 66 ps where the tree's estimate met it, most of them inbound row-length
+      registers, whose input delay counts from a reference register with no common clock path.
+    - Engine clock gate enables: setup -40.2 ps on a tap's gate copy's enable after repair on
+      the first route's parasitics.
+    - Engine IR drop as sign-off measures it, and whether sign-off feeds a hardened slice at one
+      point: its IR check needs routed nets (on a global-route database it stops with
+      "extraction found no routed net"). PDNSim reads 3.73% and 2.48% with the slice's wider
+      supply pins.
+    - Engine LVS wells, a row with a `tool:` reason: the evidence that would settle it needs an
+      engine GDS (`flow/spmv_engine/gds_taps.py` counts the taps inside each slice cell of one).
+    - An ECO stage on the routed engine, and the engine's hand-off views (`make views` writes
+      them, not yet run).
+    - The engine's power at the three loads, `make signoff` in one go, a whole run with
+      `--record` on the engine, and release 1.0.
+
 Status at commit d1f77ea
 ------------------------
 
