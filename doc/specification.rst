@@ -521,8 +521,10 @@ alone, so the full global route cannot detour a trunk leg around congestion in t
 as its rounds against overflow did when the trunk was routed with everything else (the
 legs to slices 0 and 1 grew to 1.74 times their half perimeter, and the slices' clock pins
 came about 100 ps apart). The global router gives a net with wires no parasitics, so every
-estimate from the tree stage on reads the trunk's parasitics from its own route, kept as
-SPEF beside the tree stage's database. The other clock nets are routed on M4 to M7, and the
+estimate from the tree stage on takes the trunk's parasitics from its own route, kept as
+SPEF beside the tree stage's database. The estimate of every other net is written as SPEF
+too, and the two are read as one file, because a SPEF read over an estimate replaces it for
+every net. The other clock nets are routed on M4 to M7, and the
 clock's wire estimate for the tree below the taps averages those layers. The trunk occupies the
 band's lowest seven full rows, below the rows where placement puts the inbound stream and x
 stage registers by hand. Every cell of the trunk is placed and fixed before global
