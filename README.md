@@ -56,7 +56,7 @@ The test command, which CI runs, is
 It runs the reference model's tests, the four-state reset run, `signoff` on both levels for
 the lock, the design description and the testbench (with coverage and mutants on the
 engine), the slice flow through placement with the floorplan, scan and placement checks,
-and sign-off's early run on each level. From a clean clone with an empty HOME it passed at commit 15ea8a6 in 18.2 minutes, while the slice's sign-off run shared the machine. Later commits change the own checks' choice of the slice database, the README and run records.
+and sign-off's early run on each level. From a clean clone with an empty HOME it passed at commit 1e361c1 in 36 minutes, on a slower machine that was running the slice's build on eight threads beside it (18.2 minutes at commit 15ea8a6 on the previous machine). The later commits change only the specification and the README; sign-off's design check passes on both levels at commit d268ab0.
 
 | Command | What it does |
 |---|---|
