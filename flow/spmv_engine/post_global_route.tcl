@@ -12,30 +12,36 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set trial [expr { [info exists ::env(ENGINE_GRT_TRIAL)] && $::env(ENGINE_GRT_TRIAL) != "" }]
 
-# Repair on the first route's parasitics, then route the whole design again
-# The trunk's nets keep the wires of the tree stage and no route moves them, so a second full
-# route is safe for the clock. (Before the trunk was drawn, a second full route detoured its
-# legs, and the slices' clock pins came 105 ps apart.) The incremental pass after repair
-# stopped on congestion (GRT-0232) on the drawn trunk's first route, and sat in the maze
-# router for over an hour on the earlier one.
-# The resizer reroutes the nets it changes incrementally, and that route stops the stage on
-# any overflow (GRT-0232), so it keeps its overflow here; the second full route below runs
-# without that allowance and fails the stage if overflow is left.
+# Repair on the first route's parasitics, and route what the repair changed incrementally
+# The resizer reroutes the nets it changes itself; the cells that detailed placement moves
+# are rerouted by an incremental pass around it, as in the flow's own repair. Those reroutes
+# keep their overflow (-allow_congestion; global_route sets the allowance anew at every
+# call), and the last pass reports what is left, which the figures below count: the gate
+# before detailed routing refuses any.
+# A second full route after repair is not used: on the corrected parasitics it kept overflow
+# after 30 rounds in the band's centre, where the first route had none, and it detoured the
+# trunk's legs on an earlier flow (the slices' clock pins then came 105 ps apart).
+# The trunk's nets keep the wires of the tree stage, which no incremental pass touches.
+set ::engine_route_report ""
 if { !$trial } {
   grt::set_allow_congestion 1
   engine_estimate global_routing
   repair_design_helper
+  global_route -start_incremental -allow_congestion
   detailed_placement
+  global_route -end_incremental -allow_congestion
   engine_estimate global_routing
   repair_timing_helper -setup
   set cells_before [llength [$block getInsts]]
   engine_repair_hold -max_buffer_percent $::env(ENGINE_HOLD_BUFFER_PERCENT)
-  detailed_placement
-  check_placement -verbose
   puts "post_global_route: [expr { [llength [$block getInsts]] - $cells_before }] cells added by hold repair on the first route"
-  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+  global_route -start_incremental -allow_congestion
+  detailed_placement
+  tee -variable ::engine_route_report { global_route -end_incremental -allow_congestion -verbose \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt }
+  check_placement -verbose
   engine_estimate global_routing
-  puts [format "post_global_route: after repair and a second full route, setup %.1f ps, hold %.1f ps, worst of both corners" \
+  puts [format "post_global_route: after repair and its incremental routes, setup %.1f ps, hold %.1f ps, worst of both corners" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 
@@ -64,22 +70,30 @@ puts [format "post_global_route: setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1
   $hold [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 puts [format "post_global_route: %d slew and %d capacitance violations" \
   [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-# Count the routing cells left with overflow
-# A full route stops with an error (GRT-0116) when its rounds leave overflow, so only a
-# trial route, which keeps its overflow, is counted from the router's congestion report.
-set overflow 0
-set report $::env(REPORTS_DIR)/congestion.rpt
+# Count the overflow left
+# A trial keeps its first route's overflow, whose congestion report counts the routing cells
+# with overflow; the router writes that report only where there is overflow, and a trial
+# route of no rounds has always had some, so a trial without the report fails. After
+# repair, the last incremental pass's own congestion table gives the total overflow, and a
+# stage without that table fails.
 if { $trial } {
+  set report $::env(REPORTS_DIR)/congestion.rpt
   if { ![file exists $report] } {
     error "post_global_route: no congestion report from the trial route"
   }
   set file [open $report]
   set overflow [regexp -all {violation type} [read $file]]
   close $file
+} else {
+  if { ![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} \
+         $::engine_route_report -> overflow] } {
+    write_db $::env(RESULTS_DIR)/5_1_grt-failed.odb
+    error "post_global_route: no congestion table from the incremental route after repair"
+  }
 }
-puts "post_global_route: $overflow routing cells with overflow[expr { $trial ? ", a trial route" : "" }]"
+puts "post_global_route: overflow $overflow[expr { $trial ? " routing cells, a trial route" : " in total after repair" }]"
 set figures [open $::env(REPORTS_DIR)/5_1_grt_figures.txt w]
-puts $figures [format "setup_ps %.1f\nhold_ps %.1f\noverflow_cells %d\ntrial %d" $setup $hold $overflow $trial]
+puts $figures [format "setup_ps %.1f\nhold_ps %.1f\noverflow %d\ntrial %d" $setup $hold $overflow $trial]
 foreach corner { slow fast } {
   puts $figures [format "port_skew_%s_ps %.1f" $corner [dict get $plan $corner port_skew]]
   puts $figures [format "slice_spread_%s_ps %.1f" $corner [dict get $plan $corner slice_spread]]

@@ -3,7 +3,7 @@
 import sys
 
 LIMITS = {
-    "overflow_cells": ("<=", 0.0),
+    "overflow": ("<=", 0.0),
     "trial": ("<=", 0.0),
     "setup_ps": (">=", -30.0),
     "port_skew_slow_ps": ("<=", 59.0),
