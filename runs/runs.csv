@@ -43,3 +43,4 @@ slice synthesis (first),,,,,,6888.4
 "engine first global route of trial 2 (15 rounds), then repair on its parasitics",1.7,,-28.6,0,,
 "engine second full route after repair (trial 2): overflow after 30 rounds, stopped",,,,170,,
 "engine first global route, repair with incremental routes around detailed placement (no second full route), slice tree-stage abstract",0.9,0.0,5.0,0,,
+"engine detailed route of that global route, seven rounds, six threads (1,135 of the violations in x = 415 to 425 um, where the rl_tdata registers fill 93% of the band)",,,,,1503,

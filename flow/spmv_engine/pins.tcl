@@ -72,10 +72,42 @@ for { set bit 0 } { $bit < $x_bits } { incr bit } {
 }
 puts "pins: x_tdata above the x_data pins of [[lindex $slices 1] getName] and [[lindex $slices 2] getName]"
 
-# Put the clock, reset and the other inbound stream pins at the north centre
+# Spread the row-length bits evenly over the 120 um at the north centre, slice 0's field
+# westmost and slice 3's eastmost, each on an M5 track at least two tracks from an x_tdata pin
+# Placed by the pin placer within that region, the 128 bits came within 13 um (x = 421.8 to
+# 434.8 um); their registers, input buffers and hold buffers filled the band below to 93% of
+# its area, and after seven rounds of detailed routing 1,135 of the 1,503 violations lay in
+# that 12 um (runs/spmv_engine_route_5.rst).
 set centre [expr { ([ord::dbu_to_microns [$die xMin]] + [ord::dbu_to_microns [$die xMax]]) / 2 }]
+set m5 [[ord::get_db_tech] findLayer M5]
+lassign [[$block findTrackGrid $m5] getGridPatternX 0] track_origin track_count track_step
+set taken {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    if { [$bpin getPlacementStatus] != "NONE" } {
+      set box [$bpin getBBox]
+      lappend taken [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    }
+  }
+}
+set rl_bits [llength [ports_matching {rl_tdata*}]]
+set rl_span 120.0
+set rl_pitch [expr { $rl_span / $rl_bits }]
+for { set bit 0 } { $bit < $rl_bits } { incr bit } {
+  set wanted [ord::microns_to_dbu [expr { $centre - $rl_span / 2 + ($bit + 0.5) * $rl_pitch }]]
+  set x [expr { $track_origin + round(double($wanted - $track_origin) / $track_step) * $track_step }]
+  while { [llength [lmap other $taken { expr { abs($other - $x) < 2 * $track_step ? $other : [continue] } }]] } {
+    incr x $track_step
+  }
+  lappend taken $x
+  place_pin -pin_name "rl_tdata\[$bit\]" -layer M5 \
+    -location [list [ord::dbu_to_microns $x] [expr { $die_top - $length / 2 }]] -pin_size [list 0.024 $length]
+}
+puts "pins: rl_tdata spread over [format %.0f $rl_span] um at the north centre"
+
+# Put the clock, reset and the other inbound stream pins at the north centre
 set_io_pin_constraint -pin_names {clk rst_n} -region top:[expr { $centre - 4 }]-[expr { $centre + 4 }]
-set stream_pins [ports_matching {nz_tvalid nz_tready nz_tlast rl_t* x_tvalid x_tready x_tlast}]
+set stream_pins [ports_matching {nz_tvalid nz_tready nz_tlast rl_tvalid rl_tready rl_tlast x_tvalid x_tready x_tlast}]
 set_io_pin_constraint -pin_names $stream_pins \
   -region top:[expr { $centre - 60 }]-[expr { $centre + 60 }]
 

@@ -1,0 +1,70 @@
+Engine detailed route on the designed clock network
+===================================================
+
+The global route of runs/spmv_engine_global_route_8.rst (slice tree-stage abstract, setup
++0.9 ps, hold +5.0 ps, no overflow) passed the gate and was routed in detail with
+``make engine-route ENGINE_SLICE_VIEWS_DIR=build/spmv_engine/slice ENGINE_ROUTE_THREADS=6``
+(six threads, since the slice's rebuild held eight of the machine's fifteen cores; the flow
+pins twelve). The router stops after seven rounds (``ENGINE_ROUTE_ROUNDS`` 6).
+
+.. list-table:: Rounds (build/spmv_engine/logs/asap7/spmv_engine/base/5_2_route.log)
+   :header-rows: 1
+
+   * - Round
+     - Violations after it
+     - Minutes
+   * - 0
+     - 18,656
+     - 23.6
+   * - 1
+     - 3,523
+     - 28.1
+   * - 2
+     - 2,314
+     - 9.3
+   * - 3
+     - 1,807
+     - 7.7
+   * - 4
+     - 1,654
+     - 6.2
+   * - 5
+     - 1,574
+     - 5.8
+   * - 6
+     - 1,503
+     - 5.9
+
+Whole step 94 minutes; 628,171 um of wire after round 0, no antenna violation
+(``check_antennas``).
+
+Where the violations are
+------------------------
+
+All 1,503 lie in the north band between x = 410 and 446 um and y = 186 and 195 um, and
+1,135 of them between x = 415 and 425 um (the route's DRC report, read by a short script):
+616 end-of-line keep-out, 472 shorts, 158 metal spacing, 146 end-of-line spacing, 76 cut
+spacing, 20 cut shorts, 15 recheck; 582 on M2, 439 on M4, 344 on M3, the rest on vias,
+M5 and M6.
+
+Cells in that 12 x 8 um window of the global-route database (a short odb script) cover
+89.6 of its 96 um2 (93%): 131 HB4 hold buffers, 83 SDFHx1 row-length registers, 74 BUFx2,
+47 BUFx16f input buffers, 21 BUFx12 clock buffers and a few gates. The band around it is
+at 28 to 62% in 10 um columns. The pin placer had put all 128 ``rl_tdata`` pins within
+13 um (x = 421.8 to 434.8 um) inside their 120 um region at the north centre, since it runs
+before any cell is placed; global placement puts each bit's register under its pin, and
+each register takes an input buffer and a hold buffer. Global routing had no overflow there,
+because its capacity counts tracks, not the pin access that 93% of cells leaves.
+
+Fix, in the next run
+--------------------
+
+``flow/spmv_engine/pins.tcl`` now places the 128 ``rl_tdata`` pins itself, evenly over the
+120 um at the north centre (x = 372.9 to 492.0 um on that floorplan), slice 0's field
+westmost, each on an M5 track at least two tracks from an ``x_tdata`` pin. The other
+stream controls stay in the pin placer's region. The engine is being rebuilt from its
+floorplan on this change; its figures are recorded when it has run.
+
+Not done on this route: the final report, the GDS, and a sign-off run. The slice views are
+the tree-stage abstract's, not the routed slice's, so no figure here stands for the final
+engine.
