@@ -18,7 +18,7 @@ ENGINE_ORFS = $(call orfs,$(ENGINE_CONFIG),$(ENGINE_BUILD)) \
 	$(if $(ENGINE_RTL_FILES),ENGINE_RTL_FILES='$(abspath $(ENGINE_RTL_FILES))')
 
 .PHONY: engine-route-gate-bad engine-views engine-synth engine-floorplan engine-place engine-slice-abstract engine-image \
-	engine-cts engine-grt engine-route engine-finish engine-final engine-route-image engine-bumps \
+	engine-cts engine-grt engine-route engine-finish engine-final engine-eco engine-route-image engine-bumps \
 	engine-ir-estimate
 
 # Slice abstract from the slice's newest database, one OpenROAD session a corner
@@ -111,8 +111,10 @@ engine-image: $(ENGINE_BUILD)/3_5_detail_place.odb
 	openroad -python -no_splash -exit flow/common/layout_image.py $< runs/spmv_engine_placed.png
 
 # Clock tree, routing and finishing in ORFS, from the legal placement
+# The GDS step merges the slice's final GDS, which the backend's settings take from SLICE_GDS
 ENGINE_BACKEND = $(call orfs,flow/spmv_engine/backend.mk,$(ENGINE_BUILD)) \
-	ENGINE_SLICE_LEF=$(abspath $(ENGINE_SLICE_FLOW_LEF)) ENGINE_SLICE_LIB=$(abspath $(ENGINE_SLICE_LIB))
+	ENGINE_SLICE_LEF=$(abspath $(ENGINE_SLICE_FLOW_LEF)) ENGINE_SLICE_LIB=$(abspath $(ENGINE_SLICE_LIB)) \
+	SLICE_GDS=$(abspath $(SLICE_GDS))
 ENGINE_BACKEND_LOGS = $(ENGINE_BUILD)/logs/asap7/spmv_engine/base
 ENGINE_BACKEND_SCRIPTS = flow/spmv_engine/backend.mk flow/spmv_engine/pre_cts.tcl \
 	flow/spmv_engine/post_cts.tcl flow/spmv_engine/clock_arrivals.tcl flow/spmv_engine/clock_plan.tcl \
@@ -177,18 +179,74 @@ $(ENGINE_RESULTS)/6_final.gds: $(ENGINE_RESULTS)/6_final.odb
 	@ls -l $@
 
 SLICE_GDS ?= $(SLICE_FINAL_RESULTS)/6_final.gds
-# Hand-off views, one OpenROAD session a corner: LEF, Liberty, netlist, SPEF and the
-# constraints of each mode
+
+# Views of one engine database, one OpenROAD session a corner:
+# $(call engine_views,ORFS,FOLDER,CORNERS,LOG_STEM)
+engine_views = mkdir -p $(2) && for corner in $(3); do \
+		$(1) run CORNERS=$$corner ENGINE_VIEWS_DIR=$(abspath $(2)) \
+			RUN_SCRIPT=$(abspath flow/spmv_engine/views_out.tcl) RUN_LOG_NAME_STEM=$(4)_$$corner \
+			>$(ENGINE_REPORTS)/$(4)_$$corner.log 2>&1 || { tail -n 20 $(ENGINE_REPORTS)/$(4)_$$corner.log; exit 1; }; \
+		grep -h '^views' $(ENGINE_REPORTS)/$(4)_$$corner.log; \
+	done
+
+# ECO on the routed engine, as the flow variant eco: slew, capacitance, setup and hold
+# repair on the base route's extracted parasitics, in one session; then, in a session of its
+# own without timing data, a detailed route of the nets whose pins changed or moved; then
+# the final report and the GDS. Margins in percent and ps.
+ENGINE_BASE_VIEWS = $(ENGINE_BUILD)/base_views
+ENGINE_ECO_RESULTS = $(ENGINE_BUILD)/results/asap7/spmv_engine/eco
+ENGINE_ECO_LOGS = $(ENGINE_BUILD)/logs/asap7/spmv_engine/eco
+ENGINE_BACKEND_ECO = $(ENGINE_BACKEND) NUM_CORES=$(ENGINE_ROUTE_THREADS) FLOW_VARIANT=eco
+ENGINE_ECO_SETTINGS = ENGINE_ECO_SLEW_MARGIN=10 ENGINE_ECO_CAP_MARGIN=10 ENGINE_ECO_HOLD_MARGIN=5 \
+	ENGINE_ECO_SETUP_MARGIN=10
+
+# Parasitics of the base route for the ECO
+$(ENGINE_BUILD)/base_views.stamp: $(ENGINE_RESULTS)/6_final.odb FORCE
+	@$(FLOW_STAMP) $@ --files $(ENGINE_RESULTS)/6_final.odb flow/spmv_engine/views_out.tcl \
+		flow/spmv_engine/clock_arrivals.tcl constraints/spmv_engine.func.sdc
+$(ENGINE_BASE_VIEWS)/spmv_engine_fast.spef: $(ENGINE_BUILD)/base_views.stamp
+	$(call engine_views,$(ENGINE_BACKEND),$(ENGINE_BASE_VIEWS),slow fast,6_base_views)
+
+$(ENGINE_BUILD)/eco.stamp: $(ENGINE_RESULTS)/6_final.odb $(ENGINE_BASE_VIEWS)/spmv_engine_fast.spef FORCE
+	@$(FLOW_STAMP) $@ --files $(ENGINE_RESULTS)/6_final.odb $(ENGINE_BACKEND_SCRIPTS) flow/spmv_engine/flow.sdc \
+		flow/spmv_engine/eco.tcl flow/common/eco_edit.tcl flow/spmv_slice/eco_route.tcl \
+		$(ENGINE_BASE_VIEWS)/spmv_engine_slow.spef $(ENGINE_BASE_VIEWS)/spmv_engine_fast.spef \
+		--values '$(FLOW_DONT_USE)' '$(ENGINE_ECO_SETTINGS)'
+$(ENGINE_ECO_RESULTS)/6_0_eco.odb: $(ENGINE_BUILD)/eco.stamp
+	rm -f $(ENGINE_ECO_RESULTS)/6_*
+	mkdir -p $(ENGINE_REPORTS)
+	$(ENGINE_BACKEND_ECO) run $(ENGINE_ECO_SETTINGS) ENGINE_ECO_INPUT=$(abspath $(ENGINE_RESULTS)/6_final.odb) \
+		ENGINE_ECO_PARASITICS=$(abspath $(ENGINE_BASE_VIEWS)) \
+		RUN_SCRIPT=$(abspath flow/spmv_engine/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco >$(ENGINE_REPORTS)/eco.log 2>&1 \
+		|| { tail -n 20 $(ENGINE_REPORTS)/eco.log; exit 1; }
+	grep -h '^eco:\|RSZ-0' $(ENGINE_ECO_LOGS)/6_0_eco.log
+
+# Route the changed nets, on the detailed route's rounds and threads
+$(ENGINE_ECO_RESULTS)/6_1_fill.odb: $(ENGINE_ECO_RESULTS)/6_0_eco.odb
+	$(call eco_route,$(ENGINE_BACKEND_ECO) DETAILED_ROUTE_END_ITERATION=$(ENGINE_ROUTE_ROUNDS),$(ENGINE_ECO_LOGS))
+
+# Final report, database and GDS of the ECO; the slice's GDS is merged into the engine's
+$(ENGINE_ECO_RESULTS)/6_final.gds: $(ENGINE_ECO_RESULTS)/6_1_fill.odb
+	@test -f $(SLICE_GDS) || { echo "engine: no slice GDS at $(SLICE_GDS)"; exit 1; }
+	$(ENGINE_BACKEND_ECO) do-6_report >$(ENGINE_REPORTS)/eco_report.log 2>&1 \
+		|| { tail -n 20 $(ENGINE_REPORTS)/eco_report.log; exit 1; }
+	cp $(ENGINE_ECO_RESULTS)/6_1_fill.sdc $(ENGINE_ECO_RESULTS)/6_final.sdc
+	$(ENGINE_BACKEND_ECO) do-gds >$(ENGINE_REPORTS)/eco_gds.log 2>&1 || { tail -n 20 $(ENGINE_REPORTS)/eco_gds.log; exit 1; }
+	@ls -l $@
+
+engine-eco: $(ENGINE_ECO_RESULTS)/6_final.gds
+
+# The engine's final result: its ECO (eco), or the base route (base)
+ENGINE_FINAL ?= eco
+ENGINE_FINAL_RESULTS = $(ENGINE_BUILD)/results/asap7/spmv_engine/$(ENGINE_FINAL)
+ENGINE_FINAL_BACKEND = $(if $(filter eco,$(ENGINE_FINAL)),$(ENGINE_BACKEND_ECO),$(ENGINE_BACKEND))
+
+# Hand-off views of the final result, one OpenROAD session a corner: LEF, Liberty, netlist,
+# SPEF and the constraints of each mode
 ENGINE_VIEW_DIR = $(ENGINE_BUILD)/views
 ENGINE_VIEW_CORNERS = slow typical fast
-$(ENGINE_VIEW_DIR)/spmv_engine.lef: $(ENGINE_RESULTS)/6_final.gds flow/spmv_engine/views_out.tcl
-	mkdir -p $(ENGINE_VIEW_DIR)
-	for corner in $(ENGINE_VIEW_CORNERS); do \
-		$(ENGINE_BACKEND) run CORNERS=$$corner ENGINE_VIEWS_DIR=$(abspath $(ENGINE_VIEW_DIR)) \
-			RUN_SCRIPT=$(abspath flow/spmv_engine/views_out.tcl) RUN_LOG_NAME_STEM=7_views_$$corner \
-			>$(ENGINE_REPORTS)/views_$$corner.log 2>&1 || { tail -n 20 $(ENGINE_REPORTS)/views_$$corner.log; exit 1; }; \
-		grep -h '^views' $(ENGINE_BACKEND_LOGS)/7_views_$$corner.log; \
-	done
+$(ENGINE_VIEW_DIR)/spmv_engine.lef: $(ENGINE_FINAL_RESULTS)/6_final.gds flow/spmv_engine/views_out.tcl
+	$(call engine_views,$(ENGINE_FINAL_BACKEND),$(ENGINE_VIEW_DIR),$(ENGINE_VIEW_CORNERS),7_views)
 
 engine-views: $(ENGINE_VIEW_DIR)/spmv_engine.lef
 
@@ -196,7 +254,7 @@ engine-cts: $(ENGINE_RESULTS)/4_cts.odb
 engine-grt: $(ENGINE_RESULTS)/5_1_grt.odb
 engine-route: $(ENGINE_RESULTS)/5_route.odb
 engine-finish: $(ENGINE_RESULTS)/6_final.odb
-engine-final: $(ENGINE_RESULTS)/6_final.gds
+engine-final: $(ENGINE_FINAL_RESULTS)/6_final.gds
 
 # Picture of the routed engine
 engine-route-image: $(ENGINE_RESULTS)/5_route.odb flow/spmv_engine/image.tcl

@@ -143,9 +143,11 @@ SLICE_ORFS_ECO = $(call orfs,$(SLICE_FINISH_CONFIG),$(SLICE_BUILD),$(SLICE_ECO_T
 	$(if $(SLICE_RTL_FILES),SLICE_RTL_FILES='$(SLICE_RTL_FILES)')
 # Offset in ps, margins in percent and ps. Sign-off holds port registers within 58.8 ps
 # of the mean clock arrival and slew under 320 ps. The engine's flat timing reads hold
-# inside the slice 4 to 6 ps worse than the slice alone.
+# inside the slice 4 to 6 ps worse than the slice alone, so the final slice keeps at least
+# 8 ps at FF; with a hold margin of 10 ps the ECO's session read +10.0 ps and sign-off +6.5 ps
+# on the routed ECO (runs/spmv_slice_eco_5.rst), so the margin is 14 ps.
 SLICE_ECO_SETTINGS = SLICE_ECO_PORT_OFFSET=30 SLICE_ECO_SLEW_MARGIN=10 SLICE_ECO_CAP_MARGIN=10 \
-	SLICE_ECO_HOLD_MARGIN=10 SLICE_ECO_SETUP_MARGIN=30
+	SLICE_ECO_HOLD_MARGIN=14 SLICE_ECO_SETUP_MARGIN=30
 
 .PHONY: slice-eco slice-base-views slice-final-result
 
@@ -171,7 +173,7 @@ $(SLICE_BASE_VIEWS)/spmv_slice.lef: $(SLICE_BUILD)/base_views.stamp
 slice-base-views: $(SLICE_BASE_VIEWS)/spmv_slice.lef
 
 $(SLICE_BUILD)/eco.stamp: $(SLICE_RESULTS)/6_final.gds $(SLICE_BASE_VIEWS)/spmv_slice.lef FORCE
-	@$(FLOW_STAMP) $@ --files $(SLICE_RESULTS)/6_final.odb $(SLICE_FINISH_FILES) flow/spmv_slice/eco.tcl \
+	@$(FLOW_STAMP) $@ --files $(SLICE_RESULTS)/6_final.odb $(SLICE_FINISH_FILES) flow/spmv_slice/eco.tcl flow/common/eco_edit.tcl \
 		flow/spmv_slice/eco_route.tcl flow/spmv_slice/final_names.tcl $(SLICE_BASE_VIEWS)/spmv_slice_slow.spef \
 		$(SLICE_BASE_VIEWS)/spmv_slice_fast.spef --values '$(FLOW_DONT_USE)' '$(SLICE_ECO_SETTINGS)'
 
@@ -183,17 +185,9 @@ $(SLICE_ECO_RESULTS)/6_0_eco.odb: $(SLICE_BUILD)/eco.stamp
 		|| { tail -n 20 $(SLICE_ECO_LOGS)/6_0_eco.log; exit 1; }
 	grep -h '^figures\|^eco:\|RSZ-0' $(SLICE_ECO_LOGS)/6_0_eco.log
 
-# Route the changed nets. When the router stops on a pin without access point (DRT-1231),
-# often on a net that kept its wire, the route runs again with that net's wire destroyed too.
+# Route the changed nets
 $(SLICE_ECO_RESULTS)/6_1_fill.odb: $(SLICE_ECO_RESULTS)/6_0_eco.odb
-	pins=""; for attempt in 1 2 3; do \
-		$(SLICE_ORFS_ECO) run SLICE_ECO_REROUTE_PINS="$$pins" RUN_SCRIPT=$(abspath flow/spmv_slice/eco_route.tcl) \
-			RUN_LOG_NAME_STEM=6_0_eco_route >/dev/null && break; \
-		found=$$(sed -n 's/.*DRT-1231.*Pin \(.*\) does not have access point.*/\1/p' $(SLICE_ECO_LOGS)/6_0_eco_route.log); \
-		if [ -z "$$found" ] || [ $$attempt = 3 ]; then tail -n 20 $(SLICE_ECO_LOGS)/6_0_eco_route.log; exit 1; fi; \
-		echo "eco: route again with the wires of $$found destroyed"; pins="$$pins $$found"; \
-	done
-	grep -h '^eco:\|DRT-0199\|ANT-0002' $(SLICE_ECO_LOGS)/6_0_eco_route.log
+	$(call eco_route,$(SLICE_ORFS_ECO),$(SLICE_ECO_LOGS))
 
 # Final report, database and GDS of the ECO, then the names stage
 $(SLICE_ECO_RESULTS)/6_final.gds: $(SLICE_ECO_RESULTS)/6_1_fill.odb

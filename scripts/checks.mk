@@ -6,13 +6,13 @@ CHECK_EXPECT = scripts/expect_failure.sh
 CHECK_SLICE_BASE = build/spmv_slice/results/asap7/spmv_slice/base
 CHECK_ENGINE_BASE = build/spmv_engine/results/asap7/spmv_engine/base
 
-# Take each level's final database (the slice's final result, SLICE_FINAL), else its placed one (the engine's stays in its stage file until
+# Take each level's final database (the final results, SLICE_FINAL and ENGINE_FINAL), else its placed one (the engine's stays in its stage file until
 # the tree is built). With none, the final one is named, so that the check fails on it as missing.
 check_database = $(firstword $(wildcard $(1)) $(2))
 CHECK_SLICE_DB ?= $(call check_database,$(SLICE_FINAL_RESULTS)/6_final.odb $(CHECK_SLICE_BASE)/3_place.odb,\
 	$(SLICE_FINAL_RESULTS)/6_final.odb)
-CHECK_ENGINE_DB ?= $(call check_database,$(CHECK_ENGINE_BASE)/6_final.odb $(CHECK_ENGINE_BASE)/3_place.odb \
-	build/spmv_engine/3_5_detail_place.odb,$(CHECK_ENGINE_BASE)/6_final.odb)
+CHECK_ENGINE_DB ?= $(call check_database,$(ENGINE_FINAL_RESULTS)/6_final.odb $(CHECK_ENGINE_BASE)/3_place.odb \
+	build/spmv_engine/3_5_detail_place.odb,$(ENGINE_FINAL_RESULTS)/6_final.odb)
 
 # Power runs of each level and workload
 CHECK_POWER_RUNS = build/signoff
@@ -114,7 +114,7 @@ FLAT_SLICE_SPEF ?= $(call check_database,build/spmv_slice/views/spmv_slice_slow.
 .PHONY: check-flat-timing check-flat-timing-bad
 
 check-flat-timing:
-	$(FLAT_TIMING) --out $(CHECKS_BUILD)/flat_timing
+	FLAT_TIMING_ENGINE_RESULTS=$(ENGINE_FINAL_RESULTS) $(FLAT_TIMING) --out $(CHECKS_BUILD)/flat_timing
 
 # Flat timing on a SPEF of another netlist, then on slice parasitics made five times larger
 check-flat-timing-bad:

@@ -13,7 +13,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 SLICE_BASE = "build/spmv_slice/results/asap7/spmv_slice/base"
-ENGINE_BASE = "build/spmv_engine/results/asap7/spmv_engine/base"
+# The engine's final result (its ECO), or the folder that FLAT_TIMING_ENGINE_RESULTS names
+ENGINE_BASE = os.environ.get("FLAT_TIMING_ENGINE_RESULTS", "build/spmv_engine/results/asap7/spmv_engine/eco")
 SLICE_VIEWS = "build/spmv_slice/views"
 LIBRARY_LISTS = {"slow": "WC_NLDM_LIB_FILES", "fast": "BC_NLDM_LIB_FILES"}
 RAM_LIBRARIES = ["fakeram_256x128.lib", "fakeram7_256x32.lib"]

@@ -15,6 +15,18 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(1)) WORK_HOME=$(abspath $(2)) \
 	NUM_CORES=$(or $(3),$(FLOW_THREADS)) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
+# Route an ECO's changed nets in detail: $(call eco_route,ORFS,LOGS). When the router stops
+# on a pin without access point (DRT-1231), often on a net that kept its wire, the route
+# runs again with that net's wire destroyed too.
+eco_route = pins=""; for attempt in 1 2 3; do \
+		$(1) run SLICE_ECO_REROUTE_PINS="$$pins" RUN_SCRIPT=$(abspath flow/spmv_slice/eco_route.tcl) \
+			RUN_LOG_NAME_STEM=6_0_eco_route >/dev/null && break; \
+		found=$$(sed -n 's/.*DRT-1231.*Pin \(.*\) does not have access point.*/\1/p' $(2)/6_0_eco_route.log); \
+		if [ -z "$$found" ] || [ $$attempt = 3 ]; then tail -n 20 $(2)/6_0_eco_route.log; exit 1; fi; \
+		echo "eco: route again with the wires of $$found destroyed"; pins="$$pins $$found"; \
+	done; \
+	grep -h '^eco:\|DRT-0199\|ANT-0002' $(2)/6_0_eco_route.log
+
 .PHONY: FORCE
 FORCE:
 

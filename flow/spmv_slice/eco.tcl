@@ -2,26 +2,13 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(PROJECT_DIR)/flow/spmv_slice/figures.tcl
+source $::env(PROJECT_DIR)/flow/common/eco_edit.tcl
 read_db $::env(SLICE_ECO_INPUT)
 source $::env(PROJECT_DIR)/flow/common/rc.tcl
 set block [ord::get_db_block]
 
-# Read the routed slice's parasitics from its hand-off views. Extraction in this
-# session would reorder every routed wire and drop the patches, so the router would
-# start from damaged wires.
-proc read_view_parasitics { } {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(SLICE_ECO_PARASITICS)/spmv_slice_$corner.spef
-  }
-}
-read_view_parasitics
-
-# Read the constraints of the built tree, then the parasitics again, since a load
-# set after them is timed wrongly until they are read once more
-set ::clock_tree_built 1
-read_sdc $::env(SLICE_FLOW_SDC)
-set_propagated_clock [all_clocks]
-read_view_parasitics
+# Read the routed slice's parasitics from its hand-off views, and its constraints
+eco_read_timing $::env(SLICE_ECO_PARASITICS) spmv_slice $::env(SLICE_FLOW_SDC)
 
 # Report the routed slice before the edits
 proc eco_figures { stage } {
@@ -32,24 +19,7 @@ proc eco_figures { stage } {
 eco_figures eco_before
 
 # Record each net's pins and each cell's master and place
-proc net_pins { net } {
-  set pins [lmap pin [$net getITerms] { $pin getName }]
-  foreach port [$net getBTerms] {
-    lappend pins [$port getName]
-  }
-  return [lsort $pins]
-}
-set old_pins {}
-foreach net [$block getNets] {
-  dict set old_pins [$net getName] [net_pins $net]
-}
-proc inst_place { inst } {
-  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-set old_places {}
-foreach inst [$block getInsts] {
-  dict set old_places [$inst getName] [inst_place $inst]
-}
+eco_record
 
 # Find the registers on port paths, leaving out the test controls
 set test_ports [get_ports {scan_en test_mode scan_in*}]
@@ -209,51 +179,10 @@ repair_timing -hold -hold_margin $::env(SLICE_ECO_HOLD_MARGIN) \
   -setup_margin $::env(SLICE_ECO_SETUP_MARGIN) -verbose
 eco_figures eco_repaired
 
-# Legalize only the new and resized cells. Every other cell is locked, and set
-# back to its own status after.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [$inst getPlacementStatus] == "PLACED" && [dict exists $old_places $name] \
-    && [dict get $old_places $name] == [inst_place $inst] } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement -max_displacement {500 200}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Destroy the wires of each net whose pins changed or moved
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $old_places $name] || [dict get $old_places $name] != [inst_place $inst] } {
-    foreach pin [$inst getITerms] {
-      if { [$pin getNet] != "NULL" } {
-        dict set changed [[$pin getNet] getName] 1
-      }
-    }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if { ![dict exists $old_pins $name] || [dict get $old_pins $name] != [net_pins $net] } {
-    dict set changed $name 1
-  }
-}
-set destroyed 0
-foreach name [dict keys $changed] {
-  set net [$block findNet $name]
-  if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] == "NULL" } {
-    continue
-  }
-  odb::dbWire_destroy [$net getWire]
-  incr destroyed
-}
-puts "eco: [dict size $changed] nets changed, $destroyed routed wires destroyed"
+# Legalize the new and resized cells only, and destroy the changed nets' wires
+eco_legalize {500 200}
+lassign [eco_destroy_changed_wires] changed destroyed
+puts "eco: $changed nets changed, $destroyed routed wires destroyed"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # Write the edited database for the route's own session
