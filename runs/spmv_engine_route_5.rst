@@ -65,6 +65,21 @@ westmost, each on an M5 track at least two tracks from an ``x_tdata`` pin. The o
 stream controls stay in the pin placer's region. The engine is being rebuilt from its
 floorplan on this change; its figures are recorded when it has run.
 
-Not done on this route: the final report, the GDS, and a sign-off run. The slice views are
+Trunk cells on the wrong rails
+------------------------------
+
+The flow's final report on this route (``do-finish``, run by hand outside make, since the
+pin change above had already changed the stage stamps) stopped in its power-grid check:
+``[ERROR PSM-0069] Check connectivity failed on VDD``, with the engine gate
+``u_clock.u_engine_gate.u_icg`` unconnected at 434.97, 193.86 um. The gate sat R0 in the
+top row, which is flipped (MX), so its VDD pin lay on the row's VSS rail. A short odb
+script compared every cell's orientation with its row's: 75,034 agree, and the 39 that do
+not are the trunk stage's fixed cells (38 BUFx12 and the engine gate), which
+``flow/spmv_engine/clock_trunk.tcl`` placed without an orientation. The stage now gives each
+cell its row's orientation; every earlier engine database of this clock network has the
+fault, and so had the routes of the earlier flows' trunk cells wherever they were fixed by
+that script.
+
+Not done on this route: the GDS and a whole sign-off run. The slice views are
 the tree-stage abstract's, not the routed slice's, so no figure here stands for the final
 engine.

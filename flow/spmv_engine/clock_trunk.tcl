@@ -40,12 +40,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Return the x extent of the row that holds a point, or nothing
+# Return the x extent and the orientation of the row that holds a point, or nothing
 proc row_span_at { y x } {
   foreach row [[ord::get_db_block] getRows] {
     set box [$row getBBox]
     if { [$box yMin] == $y && [$box xMin] <= $x && [$box xMax] > $x } {
-      return [list [$box xMin] [$box xMax]]
+      return [list [$box xMin] [$box xMax] [$row getOrient]]
     }
   }
   return ""
@@ -73,6 +73,10 @@ proc place_fixed { inst x y } {
         }
       }
       if { $free } {
+        # Take the row's orientation, so that the cell's supply pins lie on the row's rails
+        # (placed R0 in a flipped row, 38 trunk buffers and the engine gate had their VDD pin
+        # on the VSS rail)
+        $inst setOrient [lindex $span 2]
         $inst setLocation $left $y
         $inst setPlacementStatus FIRM
         dict lappend occupied $y [list $left [expr { $left + $width }]]
