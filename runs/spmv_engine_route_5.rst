@@ -76,9 +76,8 @@ top row, which is flipped (MX), so its VDD pin lay on the row's VSS rail. A shor
 script compared every cell's orientation with its row's: 75,034 agree, and the 39 that do
 not are the trunk stage's fixed cells (38 BUFx12 and the engine gate), which
 ``flow/spmv_engine/clock_trunk.tcl`` placed without an orientation. The stage now gives each
-cell its row's orientation; every earlier engine database of this clock network has the
-fault, and so had the routes of the earlier flows' trunk cells wherever they were fixed by
-that script.
+cell its row's orientation. Earlier engine databases made by that script were not checked
+for it.
 
 Not done on this route: the GDS and a whole sign-off run. The slice views are
 the tree-stage abstract's, not the routed slice's, so no figure here stands for the final
