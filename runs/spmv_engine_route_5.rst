@@ -79,6 +79,18 @@ not are the trunk stage's fixed cells (38 BUFx12 and the engine gate), which
 cell its row's orientation. Earlier engine databases made by that script were not checked
 for it.
 
+Trunk cells without supply
+--------------------------
+
+Sign-off's IR check on this route's final database
+(``signoff run signoff/spmv_engine.toml --only ir -D engine_result=base``, out folder
+build/signoff/engine_ir_route5) stopped: "the current of clock_delay_0, clock_delay_1,
+clock_delay_2 and 110 more cannot be counted, since their supply pins are on no supply
+net". The trunk stage creates its cells after the grid stage's global connection and marks
+the buffers do-not-touch, which every later global connection skips (ODB-0383), and odb
+refuses to connect a do-not-touch cell's pin (ODB-0369). The stage now connects each trunk
+cell's VDD and VSS pins before it marks them (234 pins on the next run's floorplan).
+
 Not done on this route: the GDS and a whole sign-off run. The slice views are
 the tree-stage abstract's, not the routed slice's, so no figure here stands for the final
 engine.

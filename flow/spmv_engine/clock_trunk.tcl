@@ -230,6 +230,16 @@ foreach inst $::trunk_cells {
     incr ndr_nets
   }
 }
+# Connect the trunk cells' supply pins, which the grid stage's global connection did not
+# see; later global connections skip the buffers, which are kept from repair below (signoff's
+# IR check found 113 trunk cells with their supply pins on no net)
+set supplies 0
+foreach inst $::trunk_cells {
+  foreach { pin net } { VDD VDD VSS VSS } {
+    [$inst findITerm $pin] connect [$block findNet $net]
+    incr supplies
+  }
+}
 # Keep repair off the trunk's buffers. The gate copy stays open to it, since repair buffers
 # the scan enable net that its test enable shares with every gate.
 foreach inst $::trunk_cells {
@@ -239,7 +249,7 @@ foreach inst $::trunk_cells {
 }
 puts "clock_trunk: [llength $::trunk_cells] trunk cells placed and fixed, [llength $gated_taps] band and\
   [llength [lsearch -all [lmap inst $::trunk_cells { $inst getName }] clock_gated_west_tap_*]] west taps gated, [llength $free_taps] band taps free, 4 slice taps,\
-  $ndr_nets nets under $::clock_plan(ndr)"
+  $ndr_nets nets under $::clock_plan(ndr), $supplies supply pins connected"
 puts [format "clock_trunk: engine gate at %.2f, %.2f um, taps every %.2f um along the band" \
   [expr { [lindex [$gate getLocation] 0] / 1000.0 }] [expr { [lindex [$gate getLocation] 1] / 1000.0 }] \
   [expr { ($core_right - $core_left) / 16000.0 }]]
