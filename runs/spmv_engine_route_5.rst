@@ -90,6 +90,10 @@ net". The trunk stage creates its cells after the grid stage's global connection
 the buffers do-not-touch, which every later global connection skips (ODB-0383), and odb
 refuses to connect a do-not-touch cell's pin (ODB-0369). The stage now connects each trunk
 cell's VDD and VSS pins before it marks them (234 pins on the next run's floorplan).
+A second IR run on a copy of the database with those 226 pins connected by a short odb
+script (build/signoff/engine_ir_route5b) stopped in its grid check, since VDD and VSS are
+not in one piece: the 39 cells of the wrong orientation above still have their supply pins
+off their rails. How sign-off feeds a slice (the IR row) therefore waits for the next route.
 
 Not done on this route: the GDS and a whole sign-off run. The slice views are
 the tree-stage abstract's, not the routed slice's, so no figure here stands for the final
