@@ -14,14 +14,22 @@ in FPGA", section 3.2.
 ## Status
 
 The slice is signed off and the engine is not. The RTL is frozen (engine at commit cefce26,
-slice at commit 95d7e81), and both levels pass their testbench at full throughput. The
-engine has not been routed on its current flow. Commit ffd4ab1 found that its tree and
-global route stages had timed every net but the clock trunk without wire parasitics, and
-fixed it. In the corrected view the first global route is repaired to setup +1.7 ps, and the
-second full route after repair does not yet remove the overflow in the band's centre
-(runs/spmv_engine_parasitics_1.rst). Every open item stands in signoff/pending with its
-figure and cause, and the run records in runs/ give the history (runs/status_history.rst
-holds the earlier status notes).
+slice at commit 95d7e81), and both levels pass their testbench at full throughput.
+
+The engine's flow now reaches detailed routing on its designed clock network (on the
+slice's tree-stage abstract, not yet on the routed slice's views). Global route with repair
+and incremental routes ends at setup +0.9 ps and hold +5.0 ps on both corners with no
+overflow, port registers within 35.9 ps (SS) and 22.7 ps (FF) of the mean and the slices'
+clock pins within 0.6 ps (runs/spmv_engine_global_route_8.rst, commit 6085b9a). Its first
+detailed route left 1,503 violations, 1,135 of them where the pin placer had packed all
+128 `rl_tdata` pins into 13 um and their registers and buffers filled the band to 93%;
+the same route showed that 39 fixed clock-trunk cells sat in flipped rows without their
+row's orientation and that 113 had no supply connection (runs/spmv_engine_route_5.rst).
+The pins are now spread over 120 um and the trunk cells take their row's orientation and
+supplies (commits d78fae2, 4f9d4a4, 785db39); the engine has not yet been rebuilt and
+routed with these fixes. An ECO stage for the engine exists (commit 86e8b55) and has not
+yet run. Every open item stands in signoff/pending with its figure and cause, and the run
+records in runs/ give the history (runs/status_history.rst holds the earlier status notes).
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
@@ -32,18 +40,20 @@ holds the earlier status notes).
 | Slice sign-off (timing at SS, TT and FF in both modes, electrical, port skew, DRC, LVS, grid, IR, power) | SIGNOFF PASS | **SIGNOFF PASS**, 28 items: setup +2.0 ps, hold +6.5 ps, port registers within 32.2 ps of their mean, IR 0.36%, 73.11 mW | `spmv_slice_s16`, flow of commit 22d5f99 (runs/spmv_slice_route_5.rst) |
 | Slice utilization, SLVT share, clock gating, scan shift | 54% within 4 points; at most 32%; at least 92%; every chain | 57.1%; 22.3%; 134 gates for 7,085 flops; 8 chains: pass | own checks on the same slice (runs/spmv_slice_route_5.rst) |
 | Slice power at idle, 40% duty and full load | reported; RAM figures estimated | 25.35, 57.24 and 73.10 mW | `spmv_slice_power_idle`, `_duty40`, `_workload`, commit 6b3b431 (an earlier route) |
-| Engine clock, port registers off the mean; clock-pin slew | 59 ps at SS and FF; 60 ps at TT | 35 ps and 22 ps; 28.0 ps at SS, after the tree on the slice's tree-stage abstract; open until routed | runs/spmv_engine_parasitics_1.rst, trial 2, flow of commit ffd4ab1 |
-| Engine global route | no overflow, setup within 30 ps | first route without overflow after 15 rounds; after repair on it setup +1.7 ps, hold -28.6 ps; the second full route kept overflow after 30 rounds and was stopped: open | same |
-| Engine setup, hold, electrical, routing, DRC, LVS, IR | SIGNOFF PASS | open: not routed on the current flow; the last routed engine (commit 1eb7c75's flow) read setup -491.3 ps, hold -503.1 ps, IR 5.80% and 8.27% | `spmv_engine_full2` (runs/spmv_engine_signoff_2.rst) |
+| Engine clock at global route: port registers off the mean; slices' clock pins; clock-pin slew | 59 ps at SS and FF; 60 ps at TT | 35.9 ps and 22.7 ps; within 0.6 ps; 35.7 ps at SS, on the slice's tree-stage abstract | runs/spmv_engine_global_route_8.rst, commit 6085b9a |
+| Engine global route | no overflow, setup within 30 ps | no overflow after repair; setup +0.9 ps, hold +5.0 ps | same |
+| Engine detailed route | no violation | 1,503 after seven rounds, in the band's centre (cause found and fixed in the flow, not yet rerun) | runs/spmv_engine_route_5.rst, commit d78fae2 |
+| Engine setup, hold, electrical, DRC, LVS, IR (sign-off) | SIGNOFF PASS | open: no sign-off run on the current flow; the last routed engine (commit 1eb7c75's flow) read setup -491.3 ps, hold -503.1 ps, IR 5.80% and 8.27% | `spmv_engine_full2` (runs/spmv_engine_signoff_2.rst) |
 
 Open items, each with its figure and cause in signoff/pending:
 
-- Engine: the route after repair on the first global route (overflow in the band's centre),
-  hold at scan inputs after that repair, then detailed route, an ECO stage, the whole
-  sign-off run with `--record`, flat timing across the slices' edges, IR drop as sign-off
-  measures it, and the evidence on the LVS wells row, whose reason is the command's. The
-  engine has not yet been built on the final slice's views.
-- Slice: hold at FF met by 6.5 ps, under the 8 ps that the engine's flat timing calls for.
+- Engine: the rebuild with the pin and trunk fixes through detailed route, its ECO, the
+  whole sign-off run with `--record`, flat timing across the slices' edges, IR drop as
+  sign-off measures it (and how it feeds a slice), and the evidence on the LVS wells row,
+  whose reason is the command's. The engine has not yet been built on the final slice's
+  views.
+- Slice: hold at FF met by 6.5 ps in the signed-off run, under the 8 ps that the engine's
+  flat timing calls for; the ECO now keeps a hold margin of 14 ps (commit 86e8b55).
 - Hand-off: the engine's views, power at three loads on both final databases, `make signoff`
   in one go, and release 1.0.
 
@@ -63,7 +73,8 @@ and sign-off's early run on each level. From a clean clone with an empty HOME it
 | `make cases` | regenerates tests/cases from the reference model |
 | `make slice-final-result slice-views` | the slice to its final result (the ECO) and its hand-off views (about 3 hours 45 minutes on eight threads on the last machine) |
 | `make engine-place`, `make engine-cts`, `make engine-grt` | the engine through placement (with its clock trunk), tree and global route |
-| `make engine-route`, `make engine-final` | detailed route (refused unless global route meets the clock and setup targets), final database and GDS |
+| `make engine-route`, `make engine-finish` | detailed route (refused unless global route meets the clock and setup targets), final database |
+| `make engine-eco`, `make engine-final` | the ECO on the routed engine (repair on extracted parasitics, route of the changed nets) and the final GDS |
 | `make views` | hand-off views of both levels: GDS, LEF, Liberty a corner a session, netlist, SPEF and SDC |
 | `make own-checks` | the project's own checks on the newest databases |
 | `make signoff` | every level to GDS, `signoff` on both levels and the own checks |
