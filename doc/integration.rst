@@ -178,11 +178,17 @@ build folder), in um along the edge from the die's lower left corner. The exact 
        583.98 and 621.52, of slice 3 from 664.52, 706.38, 786.16 and 823.69, in the pin
        step's database
    * - ``nz_tvalid``, ``nz_tready``, ``nz_tlast``, ``rl_tvalid``, ``rl_tready``,
-       ``rl_tlast``, ``rl_tdata``, ``x_tvalid``, ``x_tready``, ``x_tlast``
-     - 137
+       ``rl_tlast``, ``x_tvalid``, ``x_tready``, ``x_tlast``
+     - 9
      - north
      - M5
      - 372.43 to 492.43
+   * - ``rl_tdata``
+     - 128
+     - north
+     - M5
+     - evenly over 372.43 to 492.43, bit 0 westmost (slice 0's fields west, slice 3's
+       east), 0.024 x 0.384 um, each at least two tracks from an ``x_tdata`` pin
    * - ``x_tdata``
      - 256
      - north
