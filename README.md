@@ -66,7 +66,7 @@ The test command, which CI runs, is
 It runs the reference model's tests, the four-state reset run, `signoff` on both levels for
 the lock, the design description and the testbench (with coverage and mutants on the
 engine), the slice flow through placement with the floorplan, scan and placement checks,
-and sign-off's early run on each level. From a clean clone with an empty HOME it passed at commit 1e361c1 in 36 minutes, on a slower machine that was running the slice's build on eight threads beside it (18.2 minutes at commit 15ea8a6 on the previous machine). The later commits change only the specification and the README; sign-off's design check passes on both levels at commit d268ab0.
+and sign-off's early run on each level. From a clean clone with an empty HOME it passed at commit 2d161f3 in 42.5 minutes, on a machine that was running the slice's ECO on eight threads and an engine build on four beside it (36 minutes at commit 1e361c1 beside the slice's build alone). The later commits change only the README, the pending rows and the integration notes; sign-off's lock and design checks pass on the engine at commit cb94cc2.
 
 | Command | What it does |
 |---|---|
