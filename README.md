@@ -26,8 +26,10 @@ detailed route left 1,503 violations, 1,135 of them where the pin placer had pac
 the same route showed that 39 fixed clock-trunk cells sat in flipped rows without their
 row's orientation and that 113 had no supply connection (runs/spmv_engine_route_5.rst).
 The pins are now spread over 120 um and the trunk cells take their row's orientation and
-supplies (commits d78fae2, 4f9d4a4, 785db39); the engine has not yet been rebuilt and
-routed with these fixes. An ECO stage for the engine exists (commit 86e8b55) and has not
+supplies (commits d78fae2, 4f9d4a4, 785db39). Rebuilt with these fixes, the engine repeats
+the tree's figures, but its first global route kept vertical overflow (73) above slice 1's
+top edge after 30 rounds, where the previous build had none, so it has not been routed
+(runs/spmv_engine_global_route_9.rst). An ECO stage for the engine exists (commit 86e8b55) and has not
 yet run. Every open item stands in signoff/pending with its figure and cause, and the run
 records in runs/ give the history (runs/status_history.rst holds the earlier status notes).
 
@@ -41,13 +43,14 @@ records in runs/ give the history (runs/status_history.rst holds the earlier sta
 | Slice utilization, SLVT share, clock gating, scan shift | 54% within 4 points; at most 32%; at least 92%; every chain | 57.1%; 22.3%; 134 gates for 7,085 flops; 8 chains: pass | own checks on the same slice (runs/spmv_slice_route_5.rst) |
 | Slice power at idle, 40% duty and full load | reported; RAM figures estimated | 25.35, 57.24 and 73.10 mW | `spmv_slice_power_idle`, `_duty40`, `_workload`, commit 6b3b431 (an earlier route) |
 | Engine clock at global route: port registers off the mean; slices' clock pins; clock-pin slew | 59 ps at SS and FF; 60 ps at TT | 35.9 ps and 22.7 ps; within 0.6 ps; 35.7 ps at SS, on the slice's tree-stage abstract | runs/spmv_engine_global_route_8.rst, commit 6085b9a |
-| Engine global route | no overflow, setup within 30 ps | no overflow after repair; setup +0.9 ps, hold +5.0 ps | same |
+| Engine global route | no overflow, setup within 30 ps | no overflow after repair; setup +0.9 ps, hold +5.0 ps; the rebuild with the fixes below kept overflow 73 on its first route: open | same; runs/spmv_engine_global_route_9.rst, commit 785db39 |
 | Engine detailed route | no violation | 1,503 after seven rounds, in the band's centre (cause found and fixed in the flow, not yet rerun) | runs/spmv_engine_route_5.rst, commit d78fae2 |
 | Engine setup, hold, electrical, DRC, LVS, IR (sign-off) | SIGNOFF PASS | open: no sign-off run on the current flow; the last routed engine (commit 1eb7c75's flow) read setup -491.3 ps, hold -503.1 ps, IR 5.80% and 8.27% | `spmv_engine_full2` (runs/spmv_engine_signoff_2.rst) |
 
 Open items, each with its figure and cause in signoff/pending:
 
-- Engine: the rebuild with the pin and trunk fixes through detailed route, its ECO, the
+- Engine: the first global route of the rebuild with the pin and trunk fixes (overflow above
+  slice 1's top edge), then detailed route, its ECO, the
   whole sign-off run with `--record`, flat timing across the slices' edges, IR drop as
   sign-off measures it (and how it feeds a slice), and the evidence on the LVS wells row,
   whose reason is the command's. The engine has not yet been built on the final slice's
