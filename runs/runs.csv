@@ -46,3 +46,5 @@ slice synthesis (first),,,,,,6888.4
 "engine detailed route of that global route, seven rounds, six threads (1,135 of the violations in x = 415 to 425 um, where the rl_tdata registers fill 93% of the band)",,,,,1503,
 "engine rebuilt with spread rl_tdata pins and corrected trunk cells, tree (slice tree-stage abstract)",-40.9,,4.7,,,
 "first global route of that build: vertical overflow at x = 310 to 350 um, y = 175 to 185 um after 30 rounds (GRT-0116)",,,,73,,
+"engine ECO session on the first detailed route (trial, outside make): before",-112.7,-4206.6,-80.5,,,
+"engine ECO session on the first detailed route (trial): after repair, 1,105 hold cells",0.4,0.0,-54.9,,,

@@ -21,12 +21,13 @@ proc eco_figures { stage } {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 eco_figures before
-eco_record
-set cells_before [llength [$block getInsts]]
 
-# Repair slew and capacitance, then setup, then hold with the kit's hold buffers free
+# Repair slew and capacitance, then setup, then hold with the kit's hold buffers free; the
+# cells are counted once the fill is gone
 set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
+eco_record
+set cells_before [llength [$block getInsts]]
 global_route -start_incremental -allow_congestion
 repair_design -slew_margin $::env(ENGINE_ECO_SLEW_MARGIN) -cap_margin $::env(ENGINE_ECO_CAP_MARGIN) -verbose
 eco_figures repaired_design
