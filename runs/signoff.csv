@@ -9,15 +9,15 @@ spmv_slice,bench_nz_per_cycle_duty40,6.399
 spmv_slice,bench_nz_per_cycle_rows4,16
 spmv_slice,bench_workload_end_ns,3174.6
 spmv_slice,bench_workload_start_ns,934.3
-spmv_slice,cell_area_um2,8750.26
+spmv_slice,cell_area_um2,8760.83
 spmv_slice,core_area_um2,35248.3
 spmv_slice,die_area_um2,36064.8
 spmv_slice,excepted_endpoints,0
 spmv_slice,exceptions,4
-spmv_slice,hold_slack_ns,0.006511
+spmv_slice,hold_slack_ns,0.00784
 spmv_slice,period_ns,1.176
-spmv_slice,power_mw,73.1144
-spmv_slice,setup_slack_ns,0.002031
+spmv_slice,power_mw,73.1306
+spmv_slice,setup_slack_ns,0.00208
 spmv_slice,synth_cells,49447
 spmv_slice,timed_endpoints,30880
-spmv_slice,wire_length_um,409684
+spmv_slice,wire_length_um,410301

@@ -13,7 +13,8 @@ in FPGA", section 3.2.
 
 ## Status
 
-The slice is signed off and the engine is not. The RTL is frozen (engine at commit cefce26,
+The slice is signed off (run `spmv_slice_s17`, rebuilt with the ECO's larger hold margin)
+and the engine is not. The RTL is frozen (engine at commit cefce26,
 slice at commit 95d7e81), and both levels pass their testbench at full throughput.
 
 The engine's flow now reaches detailed routing on its designed clock network (on the
@@ -40,9 +41,9 @@ records in runs/ give the history (runs/status_history.rst holds the earlier sta
 | Engine bench, line and branch coverage, mutants | all pass; 90% each; 85% | 15 of 15; 99.84%, 99.83%; 93.3% | `engine_function4`, commit ccb8da1 |
 | Slice bench, coverage, mutants | all pass; 90% each; 85% | 14 of 14, 22 of 22 gate-level runs; 99.72%, 99.71%; 93.3% | `spmv_slice_full4`, commit 9e08319 |
 | Control outputs after reset, four-state run | none unknown | none in 424 checks | `make check-four-state`, CI |
-| Slice sign-off (timing at SS, TT and FF in both modes, electrical, port skew, DRC, LVS, grid, IR, power) | SIGNOFF PASS | **SIGNOFF PASS**, 28 items: setup +2.0 ps, hold +6.5 ps, port registers within 32.2 ps of their mean, IR 0.36%, 73.11 mW | `spmv_slice_s16`, flow of commit 22d5f99 (runs/spmv_slice_route_5.rst) |
-| Slice utilization, SLVT share, clock gating, scan shift | 54% within 4 points; at most 32%; at least 92%; every chain | 57.1%; 22.3%; 134 gates for 7,085 flops; 8 chains: pass | own checks on the same slice (runs/spmv_slice_route_5.rst) |
-| Slice power at idle, 40% duty and full load | reported; RAM figures estimated | 25.35, 57.24 and 73.10 mW | `spmv_slice_power_idle`, `_duty40`, `_workload`, commit 6b3b431 (an earlier route) |
+| Slice sign-off (timing at SS, TT and FF in both modes, electrical, port skew, DRC, LVS, grid, IR, power) | SIGNOFF PASS | **SIGNOFF PASS**, 28 items: setup +2.1 ps, hold +7.8 ps at FF, port registers within 32.2 ps of their mean, IR 0.36%, 73.13 mW | `spmv_slice_s17`, flow of commit 86e8b55 (runs/spmv_slice_route_6.rst) |
+| Slice utilization, SLVT share, clock gating, scan shift | 54% within 4 points; at most 32%; at least 92%; every chain | 57.1%; 22.3%; 134 gates for 7,085 flops; 8 chains: pass | own checks on the slice of `spmv_slice_s16` (runs/spmv_slice_route_5.rst); not yet run on `spmv_slice_s17` |
+| Slice power at idle, 40% duty and full load | reported; RAM figures estimated | 25.35, 57.22 and 73.13 mW (standard cells 0.32, 13.77 and 29.62 mW: 1.1% and 46.5% of full load) | `spmv_slice_power_idle`, `spmv_slice_power_duty40`, `spmv_slice_s17`, commit 86e8b55 |
 | Engine clock at global route: port registers off the mean; slices' clock pins; clock-pin slew | 59 ps at SS and FF; 60 ps at TT | 35.9 ps and 22.7 ps; within 0.6 ps; 35.7 ps at SS, on the slice's tree-stage abstract | runs/spmv_engine_global_route_8.rst, commit 6085b9a |
 | Engine global route | no overflow, setup within 30 ps | no overflow after repair; setup +0.9 ps, hold +5.0 ps; the rebuild with the fixes below kept overflow 73 on its first route: open | same; runs/spmv_engine_global_route_9.rst, commit 785db39 |
 | Engine detailed route | no violation | 1,503 after seven rounds, in the band's centre (cause found and fixed in the flow, not yet rerun) | runs/spmv_engine_route_5.rst, commit d78fae2 |
@@ -56,8 +57,9 @@ Open items, each with its figure and cause in signoff/pending:
   sign-off measures it (and how it feeds a slice), and the evidence on the LVS wells row,
   whose reason is the command's. The engine has not yet been built on the final slice's
   views.
-- Slice: hold at FF met by 6.5 ps in the signed-off run, under the 8 ps that the engine's
-  flat timing calls for; the ECO now keeps a hold margin of 14 ps (commit 86e8b55).
+- Slice: hold at FF met by 7.8 ps in the signed-off run (6.5 ps before the ECO's margin
+  went from 10 to 14 ps), 0.16 ps under the 8 ps that the engine's flat timing calls for, at
+  an x RAM's write data input, which the ECO's own session read above 14 ps.
 - Hand-off: the engine's views, power at three loads on both final databases, `make signoff`
   in one go, and release 1.0.
 
