@@ -48,6 +48,11 @@ cell area                           8,750.3 um2             8,760.8 um2
 wire length                         409,684 um              410,301 um
 ==================================  ======================  =====================
 
+The project's own checks on this slice (``make check-scan-slice check-utilization
+check-clock-gating check-slvt``; their engine part read a trial placement and is not
+reported here) passed: 8 chains shift with their traced lengths; utilization 57.1% of the
+core; 7,066 of 7,085 flops behind 134 clock gates (99.7%); SLVT 22.3% of 70,775 cells.
+
 Hold at FF is still short of the 8 ps that the engine's flat timing calls for, by 0.16 ps.
 The worst path is ``x_data_q[100]`` to the x RAM's write data input
 ``u_datapath/g_lane[2].u_lane/g_bank[0].u_bank/u_ram/wd_in[100]``, which the ECO's own

@@ -42,7 +42,7 @@ records in runs/ give the history (runs/status_history.rst holds the earlier sta
 | Slice bench, coverage, mutants | all pass; 90% each; 85% | 14 of 14, 22 of 22 gate-level runs; 99.72%, 99.71%; 93.3% | `spmv_slice_full4`, commit 9e08319 |
 | Control outputs after reset, four-state run | none unknown | none in 424 checks | `make check-four-state`, CI |
 | Slice sign-off (timing at SS, TT and FF in both modes, electrical, port skew, DRC, LVS, grid, IR, power) | SIGNOFF PASS | **SIGNOFF PASS**, 28 items: setup +2.1 ps, hold +7.8 ps at FF, port registers within 32.2 ps of their mean, IR 0.36%, 73.13 mW | `spmv_slice_s17`, flow of commit 86e8b55 (runs/spmv_slice_route_6.rst) |
-| Slice utilization, SLVT share, clock gating, scan shift | 54% within 4 points; at most 32%; at least 92%; every chain | 57.1%; 22.3%; 134 gates for 7,085 flops; 8 chains: pass | own checks on the slice of `spmv_slice_s16` (runs/spmv_slice_route_5.rst); not yet run on `spmv_slice_s17` |
+| Slice utilization, SLVT share, clock gating, scan shift | 54% within 4 points; at most 32%; at least 92%; every chain | 57.1%; 22.3%; 7,066 of 7,085 flops behind 134 gates (99.7%); 8 chains shift with their traced lengths: pass | `make check-scan-slice check-utilization check-clock-gating check-slvt` on the slice of `spmv_slice_s17` (runs/spmv_slice_route_6.rst) |
 | Slice power at idle, 40% duty and full load | reported; RAM figures estimated | 25.35, 57.22 and 73.13 mW (standard cells 0.32, 13.77 and 29.62 mW: 1.1% and 46.5% of full load) | `spmv_slice_power_idle`, `spmv_slice_power_duty40`, `spmv_slice_s17`, commit 86e8b55 |
 | Engine clock at global route: port registers off the mean; slices' clock pins; clock-pin slew | 59 ps at SS and FF; 60 ps at TT | 35.9 ps and 22.7 ps; within 0.6 ps; 35.7 ps at SS, on the slice's tree-stage abstract | runs/spmv_engine_global_route_8.rst, commit 6085b9a |
 | Engine global route | no overflow, setup within 30 ps | no overflow after repair; setup +0.9 ps, hold +5.0 ps; the rebuild with the fixes below kept overflow 73 on its first route: open | same; runs/spmv_engine_global_route_9.rst, commit 785db39 |
