@@ -42,3 +42,11 @@ broadcast to slice 1 (``slice_x_data``), the return path from slices 1 and 2
 same in both builds, so the spread pins did not move cells there; the first route of the
 previous build passed this spot with no overflow, and this one did not. The cause has not
 been traced further, and no detailed route was made of this build.
+
+A second first route of the same database with 80 rounds in place of 30 (stage settings given
+on make's command line: ``ENGINE_GRT_ARGS='SKIP_INCREMENTAL_REPAIR=1
+GLOBAL_ROUTE_ARGS="-congestion_iterations 80 -congestion_report_iter_step 10 -verbose"'``)
+tests whether the spot is short of tracks or of rounds. Its congestion reports count the
+routing cells with overflow: 251 after 10 rounds, 48 after 20, 75 after 30, 52 after 40, 27
+after 50, 9 after 60 and 10 after 70; the rounds took about 3 minutes each by then. Whether
+it ends without overflow was not seen before this record was written.
