@@ -48,3 +48,4 @@ slice synthesis (first),,,,,,6888.4
 "first global route of that build: vertical overflow at x = 310 to 350 um, y = 175 to 185 um after 30 rounds (GRT-0116)",,,,73,,
 "engine ECO session on the first detailed route (trial, outside make): before",-112.7,-4206.6,-80.5,,,
 "engine ECO session on the first detailed route (trial): after repair, 1,105 hold cells",0.4,0.0,-54.9,,,
+"that build, first global route with 80 rounds (ends at round 73), repair with incremental routes",-15.3,-37.3,4.3,0,,

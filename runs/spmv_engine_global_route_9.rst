@@ -48,5 +48,20 @@ on make's command line: ``ENGINE_GRT_ARGS='SKIP_INCREMENTAL_REPAIR=1
 GLOBAL_ROUTE_ARGS="-congestion_iterations 80 -congestion_report_iter_step 10 -verbose"'``)
 tests whether the spot is short of tracks or of rounds. Its congestion reports count the
 routing cells with overflow: 251 after 10 rounds, 48 after 20, 75 after 30, 52 after 40, 27
-after 50, 9 after 60 and 10 after 70; the rounds took about 3 minutes each by then. Whether
-it ends without overflow was not seen before this record was written.
+after 50, 9 after 60 and 10 after 70, and none after round 73; the route took 6,376 s
+(106 minutes, against 10 minutes for 15 rounds on the previous build). After repair and its
+incremental routes (241 hold buffers) the stage read:
+
+* overflow 0 in total after repair;
+* setup -15.3 ps (TNS -37.3 ps), hold +4.3 ps, worst of both corners; 7 slew misses in the
+  flow's view;
+* port registers 38.0 ps (SS) and 23.8 ps (FF) off the registers' mean, slices' clock pins
+  265/265/264/264 ps at SS (spread 0.6 ps); clock arrivals +1.0% on the tree's estimate,
+  worst register 2.4%; clock-pin slew 29.2 ps.
+
+Its gate figures pass (setup within 30 ps, no overflow). The stage's comparison of the top's
+registers with the slices' (-87 ps at SS, -40 ps at FF) is not valid: the slice abstract in
+build/spmv_engine/slice, which that report reads from its folder, was rewritten from the
+final slice while this stage ran. This database was not routed in detail; the spot above
+slice 1 needs a cause before the engine is built on the final slice's views, since a first
+route that needs 73 rounds leaves no margin.

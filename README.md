@@ -29,8 +29,9 @@ row's orientation and that 113 had no supply connection (runs/spmv_engine_route_
 The pins are now spread over 120 um and the trunk cells take their row's orientation and
 supplies (commits d78fae2, 4f9d4a4, 785db39). Rebuilt with these fixes, the engine repeats
 the tree's figures, but its first global route kept vertical overflow (73) above slice 1's
-top edge after 30 rounds, where the previous build had none, so it has not been routed
-(runs/spmv_engine_global_route_9.rst). An ECO stage for the engine exists (commit 86e8b55); its repair session has run once, on
+top edge after 30 rounds, where the previous build had none; with 80 rounds it ended
+without overflow at round 73 (106 minutes) and repair left setup -15.3 ps and hold +4.3 ps.
+It has not been routed (runs/spmv_engine_global_route_9.rst). An ECO stage for the engine exists (commit 86e8b55); its repair session has run once, on
 the faulty first route (setup +0.4 ps and hold -54.9 ps after it, runs/spmv_engine_eco_1.rst),
 and its route has not run. Every open item stands in signoff/pending with its figure and cause, and the run
 records in runs/ give the history (runs/status_history.rst holds the earlier status notes).
