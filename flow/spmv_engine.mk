@@ -143,8 +143,13 @@ $(ENGINE_BUILD)/5_1_grt.stamp: FORCE $(ENGINE_RESULTS)/4_cts.odb
 # refuses to route it in detail.
 ENGINE_GRT_TRIAL ?=
 # The repair after the first route runs in post_global_route.tcl, with an incremental pass
-# of its own around it, in place of the flow's repair and incremental pass
-ENGINE_GRT_ARGS = SKIP_INCREMENTAL_REPAIR=1
+# of its own around it, in place of the flow's repair and incremental pass.
+# The first route gets 80 rounds of congestion repair in place of the flow's 30: on the
+# engine with rl_tdata spread along the north edge, 30 rounds left 73 cells of vertical
+# overflow on M5 and M7 above slice 1 (GRT-0116), and 80 ended without overflow at round 73
+# (run record spmv_engine_global_route_9).
+ENGINE_GRT_ARGS = SKIP_INCREMENTAL_REPAIR=1 \
+	GLOBAL_ROUTE_ARGS="-congestion_iterations 80 -congestion_report_iter_step 10 -verbose"
 ENGINE_GRT_TRIAL_ARGS = SKIP_INCREMENTAL_REPAIR=1 ENGINE_GRT_TRIAL=1 \
 	GLOBAL_ROUTE_ARGS='-congestion_iterations 0 -verbose -allow_congestion'
 $(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_BUILD)/5_1_grt.stamp
