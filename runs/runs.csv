@@ -49,3 +49,5 @@ slice synthesis (first),,,,,,6888.4
 "engine ECO session on the first detailed route (trial, outside make): before",-112.7,-4206.6,-80.5,,,
 "engine ECO session on the first detailed route (trial): after repair, 1,105 hold cells",0.4,0.0,-54.9,,,
 "that build, first global route with 80 rounds (ends at round 73), repair with incremental routes",-15.3,-37.3,4.3,0,,
+"engine on the final slice views (spmv_slice_s17), tree, 2,267 hold cells",14.6,,5.0,,,
+"that build, first global route (14 of 80 rounds), repair with incremental routes, 124 hold buffers",-25.7,-25.7,4.9,0,,

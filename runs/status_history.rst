@@ -4,6 +4,38 @@ Status history
 The README gives the current status. This record keeps the status narratives that it held
 before, newest first, with the commits and runs that their figures came from.
 
+Status at commit 9b3c87e
+------------------------
+
+This is the README's status section as it stood at commit 9b3c87e, when the slice had been
+rebuilt and signed off with the ECO's larger hold margin and the rebuilt engine's first
+global route needed 73 rounds. It is kept as written there, in the README's Markdown.
+
+::
+
+    The slice is signed off (run `spmv_slice_s17`, rebuilt with the ECO's larger hold margin)
+    and the engine is not. The RTL is frozen (engine at commit cefce26,
+    slice at commit 95d7e81), and both levels pass their testbench at full throughput.
+
+    The engine's flow now reaches detailed routing on its designed clock network (on the
+    slice's tree-stage abstract, not yet on the routed slice's views). Global route with repair
+    and incremental routes ends at setup +0.9 ps and hold +5.0 ps on both corners with no
+    overflow, port registers within 35.9 ps (SS) and 22.7 ps (FF) of the mean and the slices'
+    clock pins within 0.6 ps (runs/spmv_engine_global_route_8.rst, commit 6085b9a). Its first
+    detailed route left 1,503 violations, 1,135 of them where the pin placer had packed all
+    128 `rl_tdata` pins into 13 um and their registers and buffers filled the band to 93%;
+    the same route showed that 39 fixed clock-trunk cells sat in flipped rows without their
+    row's orientation and that 113 had no supply connection (runs/spmv_engine_route_5.rst).
+    The pins are now spread over 120 um and the trunk cells take their row's orientation and
+    supplies (commits d78fae2, 4f9d4a4, 785db39). Rebuilt with these fixes, the engine repeats
+    the tree's figures, but its first global route kept vertical overflow (73) above slice 1's
+    top edge after 30 rounds, where the previous build had none; with 80 rounds it ended
+    without overflow at round 73 (106 minutes) and repair left setup -15.3 ps and hold +4.3 ps.
+    It has not been routed (runs/spmv_engine_global_route_9.rst). An ECO stage for the engine exists (commit 86e8b55); its repair session has run once, on
+    the faulty first route (setup +0.4 ps and hold -54.9 ps after it, runs/spmv_engine_eco_1.rst),
+    and its route has not run. Every open item stands in signoff/pending with its figure and cause, and the run
+    records in runs/ give the history (runs/status_history.rst holds the earlier status notes).
+
 Status at commit c740d04
 ------------------------
 
