@@ -512,8 +512,16 @@ estimate:
 #. The two roots move to the stage of the delay section that brings the top's registers
    closest to 20 ps ahead of the slices' at FF, and the spare stages after it are removed.
 
-The trunk's nets carry a non-default rule of double width and double spacing on M6 and M7,
-which stays on through detailed routing. The trunk's wires are drawn at the end of the tree
+The trunk's nets carry a non-default rule of double width and double spacing on M6 and M7
+for their global route, which so keeps room for two tracks a leg; their detailed route draws
+them at the layers' default width, and the nets keep a mark in place of the rule. This
+departs from the plan that kept the rule on through detailed routing: under the rule the
+detailed router drew 30 of the 73 trunk nets partly on M3 to M5 at default width, away
+from the global route's M6 (the run record *Engine routed on the final slice's views*), and
+the free trunk's west taps came about 90 ps after the gated trunk's on extracted
+parasitics. Without the rule, every trunk net lay on M6 and M7 with stubs of at most
+1.4 um in a trial on the same database; the tree stage now fails if a trunk net runs more
+than 10 um below M6. The trunk's wires are drawn at the end of the tree
 stage, before anything else is routed: its nets alone are routed globally on M6 and M7 and
 then in detail, with every cell on them held in place and kept from repair
 (``flow/spmv_engine/clock_trunk_route.tcl``). The global router leaves a net with wires

@@ -51,3 +51,6 @@ slice synthesis (first),,,,,,6888.4
 "that build, first global route with 80 rounds (ends at round 73), repair with incremental routes",-15.3,-37.3,4.3,0,,
 "engine on the final slice views (spmv_slice_s17), tree, 2,267 hold cells",14.6,,5.0,,,
 "that build, first global route (14 of 80 rounds), repair with incremental routes, 124 hold buffers",-25.7,-25.7,4.9,0,,
+"engine detailed route on the final slice views, seven rounds (all in the band at x = 315 to 337 um)",,,,,224,
+"sign-off on that base route (partial run spmv_engine_base1): setup at SS, output setup, hold at FF",-149.0,,-97.5,,,
+"engine ECO session on that route: after repair (its route stopped on the open trunk net, DRT-0206)",-93.1,,-26.7,,,

@@ -13,12 +13,16 @@
 
 # The trunk's layers: double width and spacing hold on M6 and M7 (clock_plan.tcl)
 set ::clock_plan(trunk_layers) {M6 M7}
+# Longest wire, in um, that a trunk net may have on a layer below the trunk layers: the
+# stubs to its cells' pins
+set ::clock_plan(trunk_stub_um) 10
 
-# The trunk's nets: the nets under the trunk's non-default rule
+# The trunk's nets: the nets under the trunk's non-default rule, or marked as the trunk's once
+# the rule is taken off for their detailed route
 proc engine_trunk_nets { } {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
-    if { [$net getNonDefaultRule] != "NULL" } {
+    if { [$net getNonDefaultRule] != "NULL" || [odb::dbBoolProperty_find $net clock_trunk] != "NULL" } {
       lappend nets $net
     }
   }
@@ -203,8 +207,22 @@ proc engine_route_trunk_alone { section } {
 }
 
 # Route the trunk's nets in detail from their guides; every trunk net must have wires and
-# the router must end without violations
+# the router must end without violations.
+# The trunk's global route keeps the double-width, double-spacing rule, so that it leaves
+# room for the trunk's wires, but the detailed route draws them at the layers' default width:
+# under the rule, the detailed router drew 30 trunk nets partly on M3 to M5 at default width
+# (clock_free_l0_0_net 219 um of its 432 um on M4, clock_gated_l0_0_net 380 um in a trial),
+# away from the global route's M6, and the free trunk's west taps then came about 90 ps after
+# the gated trunk's on extracted parasitics. Without the rule, a trial on the same database
+# drew every trunk net on M6 and M7 with stubs of at most 1.4 um, and no violation. Each net
+# keeps a mark (property clock_trunk) in place of the rule.
 proc engine_route_trunk_wires { } {
+  foreach net [engine_trunk_nets] {
+    if { [odb::dbBoolProperty_find $net clock_trunk] == "NULL" } {
+      odb::dbBoolProperty_create $net clock_trunk 1
+    }
+    $net setNonDefaultRule NULL
+  }
   set args [list -droute_end_iter 20 -verbose 1 -output_drc $::env(REPORTS_DIR)/4_cts_trunk_drc.rpt]
   foreach { variable flag } { VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer \
                                OR_SEED -or_seed } {
@@ -224,4 +242,60 @@ proc engine_route_trunk_wires { } {
     error "clock_trunk_route: the trunk's detailed route left $violations violations and [llength $unrouted] nets without wires ([lrange $unrouted 0 4])"
   }
   puts "clock_trunk_route: [llength [engine_trunk_nets]] trunk nets routed in detail, no violations"
+  engine_check_trunk_layers
+}
+
+# Return a net's wire length on each layer, in um, as a dict, from its detailed wires
+proc engine_wire_layer_lengths { net } {
+  set lengths [dict create]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set layer ""
+  set last {}
+  while { 1 } {
+    set op [$decoder next]
+    if { $op == $odb::dbWireDecoder_END_DECODE } {
+      break
+    }
+    if { $op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION \
+           || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE } {
+      set layer [[$decoder getLayer] getName]
+      set last {}
+    } elseif { $op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT } {
+      set point [lrange [$decoder getPoint] 0 1]
+      if { $last != {} } {
+        set length [expr { abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1]) }]
+        set sum [expr { [dict exists $lengths $layer] ? [dict get $lengths $layer] : 0.0 }]
+        dict set lengths $layer [expr { $sum + [ord::dbu_to_microns $length] }]
+      }
+      set last $point
+    } elseif { $op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA } {
+      set via [expr { $op == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia] }]
+      set bottom [[$via getBottomLayer] getName]
+      set layer [expr { $layer == $bottom ? [[$via getTopLayer] getName] : $bottom }]
+    }
+  }
+  return $lengths
+}
+
+# Fail when a trunk net's detailed wires run on a layer below the trunk layers for longer
+# than a stub to a pin: the balance was set on the trunk's global route on its own layers
+proc engine_check_trunk_layers { } {
+  set off {}
+  set worst 0
+  foreach net [engine_trunk_nets] {
+    dict for { layer length } [engine_wire_layer_lengths $net] {
+      if { $layer ni $::clock_plan(trunk_layers) && $length > $::clock_plan(trunk_stub_um) } {
+        lappend off [format "%s %.1f um on %s" [$net getName] $length $layer]
+      }
+      if { $layer ni $::clock_plan(trunk_layers) && $length > $worst } {
+        set worst $length
+      }
+    }
+  }
+  if { [llength $off] > 0 } {
+    error "clock_trunk_route: [llength $off] trunk nets run off [join $::clock_plan(trunk_layers) { and }] for more than $::clock_plan(trunk_stub_um) um: [join [lrange $off 0 7] {; }]"
+  }
+  puts [format "clock_trunk_route: every trunk net on %s but stubs of at most %.1f um" \
+    [join $::clock_plan(trunk_layers) " and "] $worst]
 }
