@@ -13,28 +13,13 @@ in FPGA", section 3.2.
 
 ## Status
 
-The slice is signed off (run `spmv_slice_s17`, rebuilt with the ECO's larger hold margin)
-and the engine is not. The RTL is frozen (engine at commit cefce26,
-slice at commit 95d7e81), and both levels pass their testbench at full throughput.
-
-The engine's flow now reaches detailed routing on its designed clock network (on the
-slice's tree-stage abstract, not yet on the routed slice's views). Global route with repair
-and incremental routes ends at setup +0.9 ps and hold +5.0 ps on both corners with no
-overflow, port registers within 35.9 ps (SS) and 22.7 ps (FF) of the mean and the slices'
-clock pins within 0.6 ps (runs/spmv_engine_global_route_8.rst, commit 6085b9a). Its first
-detailed route left 1,503 violations, 1,135 of them where the pin placer had packed all
-128 `rl_tdata` pins into 13 um and their registers and buffers filled the band to 93%;
-the same route showed that 39 fixed clock-trunk cells sat in flipped rows without their
-row's orientation and that 113 had no supply connection (runs/spmv_engine_route_5.rst).
-The pins are now spread over 120 um and the trunk cells take their row's orientation and
-supplies (commits d78fae2, 4f9d4a4, 785db39). Rebuilt with these fixes, the engine repeats
-the tree's figures, but its first global route kept vertical overflow (73) above slice 1's
-top edge after 30 rounds, where the previous build had none; with 80 rounds it ended
-without overflow at round 73 (106 minutes) and repair left setup -15.3 ps and hold +4.3 ps.
-It has not been routed (runs/spmv_engine_global_route_9.rst). An ECO stage for the engine exists (commit 86e8b55); its repair session has run once, on
-the faulty first route (setup +0.4 ps and hold -54.9 ps after it, runs/spmv_engine_eco_1.rst),
-and its route has not run. Every open item stands in signoff/pending with its figure and cause, and the run
-records in runs/ give the history (runs/status_history.rst holds the earlier status notes).
+Closed: the RTL of both levels (frozen: engine at commit cefce26, slice at commit 95d7e81),
+both testbenches at full throughput, and the slice, which is signed off (`SIGNOFF PASS` in
+run `spmv_slice_s17`). Open: the engine, whose flow on its designed clock network has not
+yet given a routed database without violations on the final slice's views, and the
+hand-off items that wait for it (engine views and power, a one-go `make signoff`, release
+1.0). Each open item stands in signoff/pending with its figure and cause; the run records in
+runs/ give the history, and runs/status_history.rst the earlier status notes.
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
@@ -73,7 +58,7 @@ The test command, which CI runs, is
 It runs the reference model's tests, the four-state reset run, `signoff` on both levels for
 the lock, the design description and the testbench (with coverage and mutants on the
 engine), the slice flow through placement with the floorplan, scan and placement checks,
-and sign-off's early run on each level. From a clean clone with an empty HOME it passed at commit 2d161f3 in 42.5 minutes, on a machine that was running the slice's ECO on eight threads and an engine build on four beside it (36 minutes at commit 1e361c1 beside the slice's build alone). The later commits change only the README, the pending rows and the integration notes; sign-off's lock and design checks pass on the engine at commit cb94cc2.
+and sign-off's early run on each level. From a clean clone with an empty HOME it passed at commit 8849dea in 25.5 minutes, beside the engine's global route on four threads.
 
 | Command | What it does |
 |---|---|
