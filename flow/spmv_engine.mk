@@ -157,12 +157,13 @@ $(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_BUILD)/5_1_grt.stamp
 	@grep -h '^post_global_route:' $(ENGINE_BACKEND_LOGS)/5_1_grt.log
 
 # Detailed routing on twelve threads, the machine's cores less those for small jobs beside it.
-# It stops after seven rounds (0 to 6), so that the database, fill and GDS come out, with the
-# violations left, for sign-off to show. On an earlier route with 4,983 violations left, a
-# round over the engine took about 9 minutes on eight threads.
+# It stops after fifteen rounds (0 to 14), so that the database, fill and GDS come out, with
+# the violations left, for sign-off to show. On the route of run record spmv_engine_route_6,
+# rounds 4 to 6 took about 3 minutes each and left 224 violations in one spot of the band,
+# falling by 15 to 25% a round.
 # No antenna repair follows, since the kit has no diode cell.
 ENGINE_ROUTE_THREADS = 12
-ENGINE_ROUTE_ROUNDS ?= 6
+ENGINE_ROUTE_ROUNDS ?= 14
 # Detailed routing starts only when the global route meets the clock plan's targets and setup
 # is within 30 ps
 $(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_1_grt.odb
@@ -171,6 +172,8 @@ $(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_1_grt.odb
 		NUM_CORES=$(ENGINE_ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(ENGINE_ROUTE_ROUNDS) \
 		SKIP_ANTENNA_REPAIR_POST_DRT=1)
 	@grep -h 'Number of violations' $(ENGINE_BACKEND_LOGS)/5_2_route.log | tail -n 1
+	@ENGINE_IN=$@ PROJECT_DIR=$(CURDIR) openroad -no_init -no_splash -exit flow/spmv_engine/trunk_layers.tcl \
+		2>&1 | grep -h '^clock_trunk_route:\|^trunk_layers:\|Error'
 
 # Fill, final database and reports
 $(ENGINE_RESULTS)/6_final.odb: $(ENGINE_RESULTS)/5_route.odb
