@@ -54,3 +54,7 @@ slice synthesis (first),,,,,,6888.4
 "engine detailed route on the final slice views, seven rounds (all in the band at x = 315 to 337 um)",,,,,224,
 "sign-off on that base route (partial run spmv_engine_base1): setup at SS, output setup, hold at FF",-149.0,,-97.5,,,
 "engine ECO session on that route: after repair (its route stopped on the open trunk net, DRT-0206)",-93.1,,-26.7,,,
+"engine, trunk drawn on M6 and M7: global route after repair (14 rounds)",-28.4,-28.4,5.0,0,,
+"that build, detailed route, fifteen rounds",,,,,3,
+"that build, ECO session: after repair (flow's view)",-70.0,-90.1,4.8,,,
+"sign-off on the ECO result (partial run spmv_engine_eco1): output setup at SS, hold at FF; routing violations",-80.2,,-15.2,,1,
