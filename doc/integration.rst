@@ -221,11 +221,12 @@ Clocks
    * - ``clk``
      - north edge centre, M5
      - 1.176 ns in ``func``, 10 ns in ``shift``
-     - not yet measured on a routed engine
+     - 679.7, 514.8 and 421.1 ps (sign-off's clock figures on the routed engine with its
+       ECO, partial run ``spmv_engine_eco1``; the engine is not signed off)
    * - ``pclk``
      - west edge, M4
      - 10 ns, asynchronous to ``clk``
-     - not yet measured on a routed engine
+     - 382.6, 278.2 and 228.0 ps (the earlier route's run ``spmv_engine_base1``)
 
 Both clocks have a setup uncertainty of 35 ps and a hold uncertainty of 8 ps in both modes.
 
@@ -450,8 +451,11 @@ the requirements give no figure for it, so it is what is left of the chip's own 
      - ``build/signoff/spmv_engine_full2``, route of commit 1eb7c75's flow
    * - engine top, current grid
      - 1.8%
-     - to be measured on the final route (PDNSim estimate ``VDD`` 3.74%, ``VSS`` 4.77%)
-     - ``make engine-ir-estimate``, *Engine grid: where the static drop comes from*
+     - ``VDD`` 4.02% (at a y RAM in the west column's south-west corner), ``VSS`` 2.66% (at
+       the slices' feed terminals), open; sign-off feeds each slice at one terminal at its
+       centre
+     - ``build/signoff/spmv_engine_eco1``, run record *Engine with the trunk drawn on M6
+       and M7*
 
 Power is measured by sign-off's power check at TT over three runs of each level's
 testbench: ``idle``, ``duty40`` (two nonzero beats in every five cycles) and ``workload``

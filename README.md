@@ -16,8 +16,9 @@ in FPGA", section 3.2.
 Closed: the RTL of both levels (frozen: engine at commit cefce26, slice at commit 95d7e81),
 both testbenches at full throughput, and the slice, which is signed off (`SIGNOFF PASS` in
 run `spmv_slice_s17`). Open: the engine, whose flow on its designed clock network has not
-yet given a routed database without violations on the final slice's views, and the
-hand-off items that wait for it (engine views and power, a one-go `make signoff`, release
+passed sign-off: it is routed on the final slice's views with its ECO, and a partial
+sign-off run (`spmv_engine_eco1`) leaves the misses below; and the hand-off items that wait
+for it (engine views and power, a one-go `make signoff`, release
 1.0). Each open item stands in signoff/pending with its figure and cause; the run records in
 runs/ give the history, and runs/status_history.rst the earlier status notes.
 
@@ -30,24 +31,26 @@ runs/ give the history, and runs/status_history.rst the earlier status notes.
 | Slice sign-off (timing at SS, TT and FF in both modes, electrical, port skew, DRC, LVS, grid, IR, power) | SIGNOFF PASS | **SIGNOFF PASS**, 28 items: setup +2.1 ps, hold +7.8 ps at FF, port registers within 32.2 ps of their mean, IR 0.36%, 73.13 mW | `spmv_slice_s17`, flow of commit 86e8b55 (runs/spmv_slice_route_6.rst) |
 | Slice utilization, SLVT share, clock gating, scan shift | 54% within 4 points; at most 32%; at least 92%; every chain | 57.1%; 22.3%; 7,066 of 7,085 flops behind 134 gates (99.7%); 8 chains shift with their traced lengths: pass | `make check-scan-slice check-utilization check-clock-gating check-slvt` on the slice of `spmv_slice_s17` (runs/spmv_slice_route_6.rst) |
 | Slice power at idle, 40% duty and full load | reported; RAM figures estimated | 25.35, 57.22 and 73.13 mW (standard cells 0.32, 13.77 and 29.62 mW: 1.1% and 46.5% of full load) | `spmv_slice_power_idle`, `spmv_slice_power_duty40`, `spmv_slice_s17`, commit 86e8b55 |
-| Engine clock at global route: port registers off the mean; slices' clock pins; clock-pin slew | 59 ps at SS and FF; 60 ps at TT | 35.9 ps and 22.7 ps; within 0.6 ps; 35.7 ps at SS, on the slice's tree-stage abstract | runs/spmv_engine_global_route_8.rst, commit 6085b9a |
-| Engine global route | no overflow, setup within 30 ps | no overflow after repair; setup +0.9 ps, hold +5.0 ps; the rebuild with the fixes below kept overflow 73 on its first route: open | same; runs/spmv_engine_global_route_9.rst, commit 785db39 |
-| Engine detailed route | no violation | 1,503 after seven rounds, in the band's centre (cause found and fixed in the flow, not yet rerun) | runs/spmv_engine_route_5.rst, commit d78fae2 |
-| Engine setup, hold, electrical, DRC, LVS, IR (sign-off) | SIGNOFF PASS | open: no sign-off run on the current flow; the last routed engine (commit 1eb7c75's flow) read setup -491.3 ps, hold -503.1 ps, IR 5.80% and 8.27% | `spmv_engine_full2` (runs/spmv_engine_signoff_2.rst) |
+| Engine clock at global route: port registers off the mean; slices' clock pins; clock-pin slew | 59 ps at SS and FF; 60 ps at TT | 37.1 ps and 22.8 ps; within 0.6 ps; 47.1 ps at SS | runs/spmv_engine_route_7.rst, flow of commit 582cd50 |
+| Engine global route | no overflow, setup within 30 ps | no overflow in 14 rounds; setup -28.4 ps, hold +5.0 ps | same |
+| Engine detailed route | no violation | 3 after fifteen rounds, 1 after the ECO's route (an M2 short in the band above slice 1): open | same; `spmv_engine_eco1` |
+| Engine sign-off (partial: no DRC, no function checks) | SIGNOFF PASS | open: setup -74.2 ps, output setup -80.2 ps (`y_tvalid`), hold -15.2 ps at FF, port registers 75.1 ps at SS, slew on 8 pins of the `pclk` input net, 1 short, IR 4.02% (VDD) and 2.66% (VSS) against 1.8%, 1,560 wells judged without the slices' taps ('tool:'); clock-pin slew 46.1 ps and parasitics pass | `spmv_engine_eco1`, flow of commit 582cd50 (runs/spmv_engine_route_7.rst) |
+| Engine power at idle, 40% duty and full load | standard cells at most 15% and 55% of full load | 302.75, 328.77 and 332.50 mW (estimates); standard cells 2.23, 28.25 and 31.98 mW: 7.0% met, 88.3% missed | `spmv_engine_power_idle`, `spmv_engine_power_duty40`, `spmv_engine_eco1` |
+| Flat timing across the hierarchy | setup and hold met at SS and FF | FAIL: setup -157.8 ps flat at SS (across a slice's edge -35.6 ps), hold -15.2 ps at FF (across an edge -2.1 ps) | `make check-flat-timing` on the ECO result (runs/spmv_engine_route_7.rst) |
 
 Open items, each with its figure and cause in signoff/pending:
 
-- Engine: the first global route of the rebuild with the pin and trunk fixes (overflow above
-  slice 1's top edge), then detailed route, its ECO, the
-  whole sign-off run with `--record`, flat timing across the slices' edges, IR drop as
-  sign-off measures it (and how it feeds a slice), and the evidence on the LVS wells row,
-  whose reason is the command's. The engine has not yet been built on the final slice's
-  views.
-- Slice: hold at FF met by 7.8 ps in the signed-off run (6.5 ps before the ECO's margin
-  went from 10 to 14 ps), 0.16 ps under the 8 ps that the engine's flat timing calls for, at
-  an x RAM's write data input, which the ECO's own session read above 14 ps.
-- Hand-off: the engine's views, power at three loads on both final databases, `make signoff`
-  in one go, and release 1.0.
+- Engine: setup on the inbound `nz_tvalid` handshake and the `y_tvalid` output from the core
+  reset synchronizer, two scan-input hold misses at FF, port-register skew at SS and TT, the
+  `pclk` input net's slew, one short in the band above slice 1, IR drop (VDD at the west
+  column's corner; VSS at the slices' single feed terminals), standard-cell power at 40%
+  duty, flat timing across the slices' edges, the LVS wells row ('tool:'), DRC and the
+  function checks on the routed engine (not run), and a whole run with `--record`.
+- Slice: hold at FF met by 7.8 ps in the signed-off run, 0.16 ps under the 8 ps asked for,
+  at an x RAM's write data input.
+- Hand-off: the engine's views (`make engine-views`, not run on this result), `make signoff`
+  in one go (the slice takes about four hours and the engine about three, more than one
+  working session), and release 1.0.
 
 ## Building and testing
 
