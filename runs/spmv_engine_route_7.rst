@@ -109,3 +109,13 @@ by one level (20,940 tap cells then directly in the top cell; 4,468 in each slic
 before). ``signoff run ... -D engine_result=flat --only lvs --out
 build/signoff/spmv_engine_flatlvs`` stopped at gds/cells ("608504 cells differ between the
 GDS and the database") and did not trace connections, so the wells item was not judged on it.
+
+Own checks on the ECO result
+----------------------------
+
+``make check-scan-engine check-utilization check-clock-gating check-slvt check-ram-enables``:
+all pass. 40 chains shift with their traced lengths; engine core utilization 52.8% (target
+52% within 4 points); 32,306 of 32,515 flops behind a clock gate (99.4%, limit 92%); SLVT
+21.0% of the cells with the four slices (5.9% in the top alone; limit 32%); no RAM enabled in
+an idle cycle. ``check-flat-timing`` fails (above) and ``check-power-ratio`` stops on the
+slice's missing full-load run folder.

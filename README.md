@@ -36,6 +36,7 @@ runs/ give the history, and runs/status_history.rst the earlier status notes.
 | Engine detailed route | no violation | 3 after fifteen rounds, 1 after the ECO's route (an M2 short in the band above slice 1): open | same; `spmv_engine_eco1` |
 | Engine sign-off (partial: no DRC, no function checks) | SIGNOFF PASS | open: setup -74.2 ps, output setup -80.2 ps (`y_tvalid`), hold -15.2 ps at FF, port registers 75.1 ps at SS, slew on 8 pins of the `pclk` input net, 1 short, IR 4.02% (VDD) and 2.66% (VSS) against 1.8%, 1,560 wells judged without the slices' taps ('tool:'); clock-pin slew 46.1 ps and parasitics pass | `spmv_engine_eco1`, flow of commit 582cd50 (runs/spmv_engine_route_7.rst) |
 | Engine power at idle, 40% duty and full load | standard cells at most 15% and 55% of full load | 302.75, 328.77 and 332.50 mW (estimates); standard cells 2.23, 28.25 and 31.98 mW: 7.0% met, 88.3% missed | `spmv_engine_power_idle`, `spmv_engine_power_duty40`, `spmv_engine_eco1` |
+| Engine utilization, SLVT share, clock gating, scan shift, RAM enables in idle cycles | 52% within 4 points; at most 32%; at least 92%; every chain; none | 52.8%; 21.0% with the slices; 99.4%; 40 chains shift: pass; none: pass | own checks on the ECO result (runs/spmv_engine_route_7.rst) |
 | Flat timing across the hierarchy | setup and hold met at SS and FF | FAIL: setup -157.8 ps flat at SS (across a slice's edge -35.6 ps), hold -15.2 ps at FF (across an edge -2.1 ps) | `make check-flat-timing` on the ECO result (runs/spmv_engine_route_7.rst) |
 
 Open items, each with its figure and cause in signoff/pending:
