@@ -7,12 +7,12 @@ THREADS ?= 4
 
 export TMPDIR := /tmp
 
-.PHONY: all check check-function check-early check-floorplan check-place check-place-bad check-four-state check-four-state-bad signoff views clean help
+.PHONY: all check check-function check-lanes3 check-early check-floorplan check-place check-place-bad check-four-state check-four-state-bad signoff views clean help
 
 all: check
 
 help:
-	@echo "make check      CI checks: lock, design, bench, mutants, slice flow to global placement, early sign-off, floorplan check"
+	@echo "make check      CI checks: lock, design, bench, mutants, bench at three lanes, slice flow to global placement, early sign-off, floorplan check"
 	@echo "make cases      regenerate tests/cases from the reference model"
 	@echo "make slice-place / engine-place   flow of one level through placement"
 	@echo "make signoff    every level from a clean checkout to GDS, then sign-off and the project's own checks"
@@ -53,6 +53,10 @@ check-early: $(SLICE_RESULTS)/3_place.odb
 
 check-floorplan: slice-check check-place
 
+# engine bench with three lanes a slice
+check-lanes3:
+	$(MAKE) -C tests/engine lanes3
+
 # four-state reset run in Icarus
 check-four-state:
 	bash scripts/four_state_check.sh
@@ -60,7 +64,7 @@ check-four-state:
 check-four-state-bad:
 	! bash scripts/four_state_check.sh tests/cases/four_state_undriven
 
-check: model-test check-four-state check-function check-floorplan check-early
+check: model-test check-four-state check-function check-lanes3 check-floorplan check-early
 
 # every level to GDS, then sign-off and the project's own checks
 # The engine's rules name the slice's views when make reads them, so the engine is made by a

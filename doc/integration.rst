@@ -66,14 +66,18 @@ places every lane as the slice's row-length unit will read it:
   padding.
 
 The row-length fields follow the nonzero beats in which their rows start. For each nonzero
-beat, the writer collects each slice's new fields: first a ``0x8001`` entry for every block
-that has no row for the slice and lies between the slice's previous row and its new one, then
-the lengths of the rows that start in the beat, with bit 12 set on the slice's last row of a
-block. If every slice's new fields fit into the open row-length beat (two fields a slice),
-they go in. Otherwise the open beat is closed with ``0x8000`` in its free fields, and the new
-fields start the next beat, continuing into further beats if a slice has more than two.
-The ``0x8001`` entries for blocks after a slice's last row go in after the last nonzero beat,
-and the last row-length beat carries ``rl_tlast``.
+beat, the writer collects each slice's new fields in the slice's order: the lengths of the
+rows that start in the beat, with bit 12 set on the slice's last row of a block, and a
+``0x8001`` entry for each block that has no row for the slice. A slice's ``0x8001`` entry for
+block b goes with the nonzero beat in which the first row of block b starts, in any slice,
+or with a later beat if the slice's previous entry comes later. If every slice's new fields
+fit into the open row-length beat (two fields a slice), they go in. Otherwise the open beat
+is closed with ``0x8000`` in its free fields, and the new fields start the next beat,
+continuing into further beats if a slice has more than two. The last row-length beat
+carries ``rl_tlast``.
+
+Every entry of block b, in every slice, then lies in an earlier row-length beat than the
+first row of block b+2, as the specification's *Two open blocks* requires.
 
 A pass with no row sends one nonzero beat of padding with ``nz_tlast`` and one row-length
 beat of ``0x8000`` fields with ``rl_tlast``.
@@ -318,7 +322,7 @@ In ``shift`` every port on ``clk`` or ``pclk`` gets 5 ns outside, half of the 10
 These budgets hold only while the engine's port registers are clocked close to their mean.
 The specification's target is 59 ps (5% of the period) of the mean at SS and at FF. The
 routed engine's port registers lie within 47.8 ps of their mean at SS, 38.7 ps at TT and
-33.2 ps at FF, and its outputs meet their budget at SS except ``y_tvalid``, which misses by
+33.2 ps at FF (estimates), and its outputs meet their budget at SS except ``y_tvalid``, which misses by
 1.3 ps (``build/signoff/spmv_engine_eco3``, run record *Engine second ECO round*).
 
 Resets
@@ -350,12 +354,15 @@ engine must be set up again.
    * - ``rst_n``
      - stops the streams, empties every queue and pipeline and returns every engine
        register to its reset value
-     - an APB access pending across the reset ends with ``pslverr``, an access while the
-       core is in reset ends at once with ``pslverr``, and ``BRIDGE.CORE_RESET`` is set
+     - an APB access pending across the reset ends with ``pslverr``, unless the core took it
+       before the reset, an access while the core is in reset ends at once with ``pslverr``,
+       and ``BRIDGE.CORE_RESET`` is set
    * - ``presetn``
      - the APB port takes no access, an access in progress is dropped, and ``irq`` is held
-       low
-     - the engine's traffic and registers are untouched
+       low. An access may start in the first ``pclk`` cycle after ``presetn`` rises. It ends
+       normally, with up to two more wait states.
+     - the engine's traffic is untouched. A write that had already reached the core may
+       still land, and no other engine register changes
 
 Scan
 ~~~~
@@ -580,7 +587,9 @@ What has been checked
 ~~~~~~~~~~~~~~~~~~~~~
 
 The engine is not signed off. Only ``SIGNOFF PASS`` from sign-off counts, and no engine run
-has given it. Every open item stands in signoff/pending with its figure and cause.
+has given it. Every open item stands in signoff/pending with its figure and cause. The setup,
+hold, port-register and flat timing figures are estimates, because they rest partly on the
+RAMs' Liberty views, which are typical only and are read at SS and FF as well.
 
 .. list-table::
    :header-rows: 1
@@ -609,10 +618,10 @@ has given it. Every open item stands in signoff/pending with its figure and caus
      - ``SIGNOFF PASS``
      - ``build/signoff/spmv_slice_s17``
    * - Engine setup and hold at SS, TT and FF in both modes
-     - met, except output setup on ``y_tvalid`` (-1.3 ps at SS)
+     - met, except output setup on ``y_tvalid`` (-1.3 ps at SS, an estimate)
      - ``build/signoff/spmv_engine_eco3`` (final result)
    * - Engine port skew and clock-pin slew
-     - met (47.8 ps at SS against 58.8 ps; 44.1 ps at TT against 60 ps)
+     - met (47.8 ps at SS against 58.8 ps, an estimate; 44.1 ps at TT against 60 ps)
      - same
    * - Engine slew
      - 4 pins over 320 ps at SS, on the enable net of one clock gate: open
@@ -630,7 +639,7 @@ has given it. Every open item stands in signoff/pending with its figure and caus
      - ``build/spmv_engine/views``
    * - Flat timing across the hierarchy
      - FAIL on the third ECO round (setup -78.9 ps flat at SS, -35.7 ps across a slice's
-       edge; hold -2.0 ps at FF, +3.2 ps across an edge)
+       edge; hold -2.0 ps at FF, +3.2 ps across an edge; estimates)
      - ``make check-flat-timing``
    * - DRC and the function checks on the third ECO round's result
      - not run; it differs from the second round's by 9 resized cells

@@ -148,9 +148,9 @@ Registers
 
 The registers are 32 bits wide at word addresses. An access to an address that is not
 listed ends with ``pslverr``, reads as zero and writes nothing. A write to a read-only
-field is ignored. The engine registers live in the ``clk`` domain, so an access takes
-several ``pclk`` cycles (``pready`` low in the wait states). ``BRIDGE`` lives in the ``pclk``
-domain and answers at once. Every bit not listed reads as zero.
+field is ignored. The engine registers live in the ``clk`` domain, and an access to one of
+them takes four wait states at the rated clocks (``clk`` at 850 MHz, ``pclk`` at 100 MHz).
+``BRIDGE`` lives in the ``pclk`` domain and answers at once. Every bit not listed reads as zero.
 
 .. list-table::
    :header-rows: 1
@@ -172,7 +172,9 @@ domain and answers at once. Every bit not listed reads as zero.
      - 0 ``BUSY``, 1 ``TILE_LOADED``, 2 ``LOADING``
      - RO
      - 0
-     - work in flight; a tile is loaded and its pass has not ended; a tile is being taken
+     - ``BUSY`` is set while a beat, entry or result is moving in the engine. A loaded tile
+       alone does not set it. ``TILE_LOADED`` is set while a tile is loaded and its pass has
+       not ended, and ``LOADING`` while a tile is being taken.
    * - ``0x008``
      - ``ERROR``
      - 0 ``COLUMN``, 1 ``ORDER``, 2 ``TILE``
@@ -190,7 +192,8 @@ domain and answers at once. Every bit not listed reads as zero.
      - 0 ``PASS``, 1 ``ERROR``
      - W1C
      - 0
-     - a pass has ended in every slice; an error flag was raised
+     - ``PASS`` is set when a pass has ended in every slice. ``ERROR`` is set when an error is
+       detected, whether or not its flag in the ``ERROR`` register was already set.
    * - ``0x014``
      - ``PASS_COUNT``
      - 31:0
@@ -220,7 +223,8 @@ domain and answers at once. Every bit not listed reads as zero.
      - 0 ``CORE_RESET``, 1 ``CORE_IN_RESET``
      - W1C, RO
      - 0, 0
-     - a core reset has been seen since the bit was cleared; the core is in reset now
+     - a core reset has been seen since the bit was cleared; the core is in reset now.
+       ``BRIDGE`` shows a core reset from at most four ``pclk`` cycles after ``rst_n`` falls.
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` is set together with its bit of
 ``IRQ_ENABLE``. It follows ``IRQ_STATUS`` within a few ``pclk`` cycles and is held low during
@@ -254,11 +258,14 @@ Where requests meet
    * - The order of the nonzero and row-length streams
      - free: either may run ahead, and each waits for the other
    * - An APB access pending across a core reset
-     - ends with ``pslverr``, and ``BRIDGE.CORE_RESET`` is set
+     - ends with ``pslverr``, and ``BRIDGE.CORE_RESET`` is set. An access that the core took
+       before the reset may still end without ``pslverr`` up to four ``pclk`` cycles after
+       ``rst_n`` falls. The reset then returns what it wrote to the reset value.
    * - An APB access while the core is in reset
      - ends at once with ``pslverr``
    * - An APB reset during an access
-     - the access is dropped, and the engine's registers keep their values
+     - the access is dropped. A write that had already reached the core may still land, and
+       no other engine register changes.
    * - Several results of one slice in one cycle
      - they leave one a cycle, in the order of the lanes at which their rows end
 

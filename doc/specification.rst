@@ -110,19 +110,21 @@ has field 0 in bits 32s+15:32s and field 1 in bits 32s+31:32s+16, and field 0 co
 its fields of that beat.
 
 The fields of rows that start in one nonzero beat go into one row-length beat together.
-Where a slice has more than two of them (empty rows, or several ``0x8001`` entries), they
-go on into the next row-length beats.
+A slice's ``0x8001`` entry for block b goes with the rows that start in the nonzero beat in
+which the first row of block b starts, in any slice, or later where the slice's previous
+entry comes later. Where a slice has more than two new fields (empty rows, or several
+``0x8001`` entries), they go on into the next row-length beats.
 
 Each slice takes its fields in stream order. A slice's sequence for one pass is therefore
 its rows in row order, each block closed by a row with bit 12 set or by ``0x8001``, and
 then the end of the pass.
 
 The stream writer fills the fields in the order of the nonzero beats in which the rows
-start. It walks the nonzero beats in order, and puts the rows that start in a beat into the
-current row-length beat while every slice's new fields fit. Otherwise it closes the beat with
+start. It walks the nonzero beats in order, and puts the fields of a beat into the current
+row-length beat while every slice's new fields fit. Otherwise it closes the beat with
 unused fields and opens the next one. A per-slice queue then holds only rows that its slice
-reaches with beats it has already been sent, so the two streams cannot deadlock with queues
-of a few entries.
+reaches with beats it has already been sent, and every entry of block b lies ahead of the
+first row of block b+2, so the two streams cannot deadlock with queues of a few entries.
 
 Packing
 ~~~~~~~
@@ -161,6 +163,10 @@ The stream writer keeps to these rules, so that a legal stream never waits forev
   earlier block.
 * A row of block b+2 starts only in a later nonzero beat than the beat in which the last row
   of block b ends, in any slice. The lanes after that last row are padding.
+* Every entry of block b, in every slice, lies in an earlier row-length beat than the first
+  row of block b+2. The engine takes a row-length beat only when every slice's queue has
+  room, so an entry of block b behind a queue of rows that wait for block b's bank is never
+  taken.
 
 A slice takes a ``0x8001`` entry as soon as it reaches the head of its length queue and
 the bank's credit is there, without holding a beat. A credit is a count of 0 to 2, so that
@@ -387,9 +393,12 @@ the streams, empties every queue and pipeline, and returns every engine register
 value. The APB side sees every core reset, however short. After reset the core side raises a
 notice that stays until the APB side has acknowledged it. The bridge then sets
 ``BRIDGE.CORE_RESET``, ends an access that was pending across the reset with ``pslverr``, and
-the core side takes no request until it has seen the request line low. While the core is in
-reset, an access to an engine register ends at once with ``pslverr``. An APB reset alone
-leaves the engine's traffic and registers untouched and holds ``irq`` low.
+the core side takes no request until it has seen the request line low. An access that the
+core took before the reset may still end without ``pslverr`` up to four ``pclk`` cycles after
+``rst_n`` falls. While the core is in reset, an access to an engine register ends at once
+with ``pslverr``. An APB reset alone leaves the engine's traffic untouched and holds ``irq``
+low. A write that had already reached the core may still land, and no other engine register
+changes.
 
 Enable and clock gating
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -599,8 +608,9 @@ Errors
      - an x tile reaches 256 beats without ``x_tlast``. The 256th beat then ends the tile,
        and the pass runs with the whole tile.
 
-A stream that breaks the rules is always reported. The engine may stop after an ``ORDER``
-error, and a core reset brings it back.
+Each condition of the table is reported. The broken block structures of `Two open blocks`_
+may go unreported. The engine may stop after an ``ORDER`` error, and a core reset brings it
+back.
 
 Floorplan and power
 -------------------
@@ -707,7 +717,27 @@ Throughput
 
 The engine sustains 16 nonzeros a cycle (12 with three lanes) for rows of four or more
 nonzeros, lost only at pass ends and where the two-block rule holds a slice. Shorter rows
-are limited by the result port of one result a slice a cycle.
+reach 0.75 to 1 result a slice a cycle, because the row-length unit takes one length entry a
+cycle into a window of ``LANES`` entries. A beat that starts a row on every lane therefore
+takes ``LANES`` + 1 cycles, and a deeper result queue would change nothing. The testbench
+measures these rates over the nonzero stream with passes of 4,000 rows in blocks of 1,024
+rows, every stream at full rate and ``y_tready`` high:
+
+.. list-table:: Results a slice a cycle for short rows
+   :header-rows: 1
+
+   * - Nonzeros a row
+     - Four lanes
+     - Three lanes
+   * - 0 or 1
+     - 0.81
+     - 0.75
+   * - 2
+     - 1.00
+     - 0.80
+   * - 3
+     - 0.78
+     - 1.00
 
 Verification
 ------------

@@ -133,6 +133,7 @@ def pack_pass(rows, block_sizes, lanes=LANES, extra_padding=None):
 
     # Give each slice its entries, blocks closed by the last-row flag or 0x8001
     entries = [[] for _ in range(SLICES)]
+    empty_block = [{} for _ in range(SLICES)]
     row_block = [0] * len(rows)
     row_code = [0] * len(rows)
     start = 0
@@ -142,6 +143,7 @@ def pack_pass(rows, block_sizes, lanes=LANES, extra_padding=None):
         for slice_index in range(SLICES):
             members = list(range(start + slice_index, start + size, SLICES))
             if not members:
+                empty_block[slice_index][len(entries[slice_index])] = block
                 entries[slice_index].append(None)
             for row in members:
                 length = len(rows[row][0])
@@ -154,6 +156,7 @@ def pack_pass(rows, block_sizes, lanes=LANES, extra_padding=None):
 
     open_rows = list(block_sizes)
     ended_blocks = 0
+    started_blocks = 0
     unfinished = len(rows)
     slots = [[None] * SLOTS for _ in range(SLICES)]
     cursor = [0] * SLICES
@@ -198,6 +201,7 @@ def pack_pass(rows, block_sizes, lanes=LANES, extra_padding=None):
                         continue
                     cursor[slice_index] = position + 1
                     started[slice_index].extend(skipped + [row_code[row]])
+                    started_blocks = max(started_blocks, row_block[row] + 1)
                     if not rows[row][0]:
                         end_row(row)
                         continue
@@ -212,6 +216,15 @@ def pack_pass(rows, block_sizes, lanes=LANES, extra_padding=None):
                 if current[1] == len(columns):
                     slots[slice_index][slot] = None
                     end_row(row)
+
+        # Send each slice's 0x8001 entries with the beat that starts their block's first row.
+        # Held back any longer, they would fill the other slices' queues with rows of later blocks.
+        for slice_index in range(SLICES):
+            position = cursor[slice_index]
+            while empty_block[slice_index].get(position, len(block_sizes)) < started_blocks:
+                started[slice_index].append(EMPTY_BLOCK)
+                position += 1
+            cursor[slice_index] = position
 
         nz_beats.append((data, False))
         row_lengths.add(started)

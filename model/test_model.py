@@ -427,6 +427,51 @@ def test_row_lengths_follow_nonzero_beats():
     assert violations > 0
 
 
+def block_entry_violations(rl_beats):
+    # Count blocks b with an entry in a row-length beat at or after the first beat that carries
+    # a row of block b + 2, in any slice. Such an entry can wait behind rows that wait for it.
+    violations = 0
+    for beats in engine.split_passes(rl_beats, "row-length"):
+        closed = [0] * engine.SLICES
+        last_entry = {}
+        first_row = {}
+        for index, data in enumerate(beats):
+            for s in range(engine.SLICES):
+                for half in range(2):
+                    code = (data >> (32 * s + 16 * half)) & 0xFFFF
+                    if code == engine.UNUSED_FIELD:
+                        continue
+                    block = closed[s]
+                    last_entry[block] = index
+                    if code != engine.EMPTY_BLOCK:
+                        first_row.setdefault(block, index)
+                    if code == engine.EMPTY_BLOCK or code & engine.LAST_ROW_FLAG:
+                        closed[s] += 1
+        violations += sum(1 for block, index in last_entry.items()
+                          if block + 2 in first_row and index >= first_row[block + 2])
+    return violations
+
+
+def test_block_entries_lead_later_blocks():
+    # Every slice's entries of block b come before the first row of block b + 2
+    for lanes, builders in ((engine.LANES, make_cases.BUILDERS), (3, make_cases.LANES3_BUILDERS)):
+        for builder in builders:
+            case = make_cases.build(builder, lanes)
+            violations = block_entry_violations(case.streams[2])
+            print(f"    {case.name} with {lanes} lanes: {violations} blocks with late entries", flush=True)
+            assert violations == 0
+
+    # Move the 0x8001 entries of slices 1 to 3 behind slice 0's last row, and expect the check to see it
+    case = make_cases.build(make_cases.case_blocks12)
+    late = [rl_beat({0: [engine.LAST_ROW_FLAG | 1] * 2}) for _ in range(6)]
+    late += [rl_beat({s: [engine.EMPTY_BLOCK] * 2 for s in range(1, engine.SLICES)}) for _ in range(6)]
+    late[-1] = (late[-1][0], True)
+    violations = block_entry_violations(late)
+    print(f"    blocks12 with the entries of slices 1 to 3 at the end: {violations} blocks with late entries",
+          flush=True)
+    assert violations > 0
+
+
 def test_dr2_sequence():
     case = make_cases.build(make_cases.case_dr2)
     spans = case.result.row_spans
@@ -445,10 +490,17 @@ def test_three_lanes():
     assert result.error == 0 and not make_cases.mismatches(case)
 
 
+def case_folders():
+    # Every generated case folder, relative to tests/cases, with its lane count
+    folders = [(builder.__name__[5:], engine.LANES) for builder in make_cases.BUILDERS]
+    folders += [(os.path.join(make_cases.LANES3_FOLDER, builder.__name__[5:]), 3)
+                for builder in make_cases.LANES3_BUILDERS]
+    return folders
+
+
 def stale_files(fresh, committed):
     stale = []
-    for builder in make_cases.BUILDERS:
-        name = builder.__name__[5:]
+    for name, _ in case_folders():
         for file_name in ("x.hex", "nz.hex", "rl.hex", "y.hex", "counts.hex"):
             kept = os.path.join(committed, name, file_name)
             if not os.path.exists(kept) or not filecmp.cmp(os.path.join(fresh, name, file_name), kept,
@@ -478,9 +530,9 @@ def test_generated_files_current():
         assert stale_files(fresh, copy) == ["dr2/y.hex"]
 
 
-def read_case(folder):
+def read_case(folder, lanes=engine.LANES):
     streams = {}
-    for stream, width in (("x", 256), ("nz", 768), ("rl", 128), ("y", 128)):
+    for stream, width in (("x", 256), ("nz", engine.SLICES * lanes * 48), ("rl", 128), ("y", 128)):
         with open(os.path.join(folder, f"{stream}.hex")) as handle:
             values = [int(line, 16) for line in handle if not line.startswith("//")]
         streams[stream] = [(value & ((1 << width) - 1), bool(value >> width)) for value in values]
@@ -489,10 +541,10 @@ def read_case(folder):
     return streams, counts
 
 
-def replay_problems(folder):
+def replay_problems(folder, lanes=engine.LANES):
     # Run the model on a case's streams and compare with its y and counts
-    streams, counts = read_case(folder)
-    result = engine.run(streams["x"], streams["nz"], streams["rl"])
+    streams, counts = read_case(folder, lanes)
+    result = engine.run(streams["x"], streams["nz"], streams["rl"], lanes=lanes)
     problems = []
     if result.error != counts[6]:
         problems.append(f"ERROR {result.error}, counts say {counts[6]}")
@@ -507,11 +559,11 @@ def replay_problems(folder):
 
 def test_files_replay():
     committed = os.path.normpath(make_cases.CASES_DIR)
-    for builder in make_cases.BUILDERS:
-        name = builder.__name__[5:]
-        problems = replay_problems(os.path.join(committed, name))
+    folders = case_folders()
+    for name, lanes in folders:
+        problems = replay_problems(os.path.join(committed, name), lanes)
         assert not problems, f"{name}: {problems}"
-    print(f"    {len(make_cases.BUILDERS)} cases replayed", flush=True)
+    print(f"    {len(folders)} cases replayed", flush=True)
 
     # Drop the last y beat of a copy and expect the replay to see it
     with tempfile.TemporaryDirectory(dir="/tmp") as scratch:
@@ -544,6 +596,7 @@ TESTS = [
     test_directed_layouts_checked,
     test_verify_catches_bad_cases,
     test_row_lengths_follow_nonzero_beats,
+    test_block_entries_lead_later_blocks,
     test_dr2_sequence,
     test_three_lanes,
     test_generated_files_current,

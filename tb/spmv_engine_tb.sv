@@ -1194,6 +1194,7 @@ module spmv_engine_tb;
   endtask
 
   task automatic test_short();
+    int short_lengths[4] = '{0, 1, 2, 3};
     begin_phase("short: bring-up");
     bring_up();
     enable_engine();
@@ -1203,6 +1204,24 @@ module spmv_engine_tb;
     run_case("banded", BACK_TO_BACK, BACK_TO_BACK, BACK_TO_BACK);
     begin_phase("short: padding on any lane and inside open rows, then row ends on every lane after an open row");
     run_case("padding", BACK_TO_BACK, BACK_TO_BACK, BACK_TO_BACK);
+    begin_phase("short: a row on every lane of a beat, then the slot's next row in the next beat");
+    run_case("full_beat", BACK_TO_BACK, BACK_TO_BACK, BACK_TO_BACK);
+    begin_phase("short: 12 blocks of one row in slice 0");
+    run_case("blocks12", BACK_TO_BACK, BACK_TO_BACK, BACK_TO_BACK);
+    begin_phase("short: 200 blocks of one row");
+    run_case("blocks200", BACK_TO_BACK, BACK_TO_BACK, BACK_TO_BACK);
+    begin_phase("short: 120 blocks of one to three rows");
+    run_case("blocks120", BACK_TO_BACK, BACK_TO_BACK, BACK_TO_BACK);
+
+    // Rows a slice takes a cycle over the nonzero stream's window, one y beat a row of each slice
+    foreach (short_lengths[index]) begin
+      string name;
+      name = $sformatf("rows%0d", short_lengths[index]);
+      begin_phase($sformatf("short: 4,000 rows of %0d nonzeros", short_lengths[index]));
+      run_case(name, BACK_TO_BACK, BACK_TO_BACK, BACK_TO_BACK);
+      $display("FIGURE results_per_cycle_%s %0.3f", name,
+               real'(counts[3]) / real'(nz_source.last_cycle - nz_source.first_cycle + 1));
+    end
 
     // Reset synchronizers bypassed, as in scan test
     begin_phase("short: test_mode high, both resets applied at the pins, short case again");
@@ -1235,6 +1254,8 @@ module spmv_engine_tb;
     run_case("short", BACK_TO_BACK, RANDOM_GAPS, ONE_IN_EIGHT);
     begin_phase("backpressure: banded matrix and an empty pass, random y_tready");
     run_case("banded", BACK_TO_BACK, BACK_TO_BACK, BACK_TO_BACK);
+    begin_phase("backpressure: 120 blocks of one to three rows, random gaps and random y_tready");
+    run_case("blocks120", RANDOM_GAPS, RANDOM_GAPS, RANDOM_GAPS);
   endtask
 
   task automatic test_reload();

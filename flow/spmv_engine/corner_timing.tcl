@@ -1,7 +1,7 @@
 # spmv_engine timing of one mode and corner after the tree
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(ENGINE_CORNER)
-set view [dict get {SS slow TT typ FF fast} $corner]
+set view [dict get {SS slow TT typical FF fast} $corner]
 read_db $::env(ENGINE_IN)
 
 # Read this corner's views only

@@ -13,8 +13,9 @@ in FPGA", section 3.2.
 
 ## Status
 
-Closed: the RTL of both levels (frozen: engine at commit cefce26, slice at commit 95d7e81),
-both testbenches at full throughput, and the slice, which is signed off (`SIGNOFF PASS` in
+Closed: the RTL of both levels (slice frozen at commit 95d7e81; the engine's four-lane
+netlist is unchanged since commit cefce26, runs/function_3.rst), both testbenches at full
+throughput and the engine's at three lanes, and the slice, which is signed off (`SIGNOFF PASS` in
 run `spmv_slice_s17`). Open: the engine. It is routed on its designed clock network and the
 final slice's views, with three ECO rounds on the routed database. The whole sign-off run
 with `--record` on the second round (`spmv_engine_full3`) passed 21 groups, DRC, the
@@ -29,19 +30,24 @@ otherwise.
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
 | Throughput, workload run and rows of four | at least 15.8 nonzeros a cycle | 15.987 and 16.000 | bench of `spmv_engine_full3` |
-| Engine bench, line and branch coverage, mutants, gate-level runs | all pass; 90% each; 85% | 15 of 15; 99.84%, 99.83%; 93.3%; 22 of 22 | `spmv_engine_full3` |
+| Engine bench, line and branch coverage, mutants | all pass; 90% each; 85% | 15 of 15; 99.84%, 99.83%; 93.3% | `spmv_engine_function3` (runs/function_3.rst) |
+| Engine gate-level runs | all pass | 22 of 22, on the bench before the cases of runs/function_3.rst | `spmv_engine_full3` |
+| Engine bench at three lanes a slice | all pass | 4 of 4 runs, 11.992 nonzeros a cycle | `make check-lanes3`, CI |
 | Slice bench, coverage, mutants | all pass; 90% each; 85% | 14 of 14, 22 of 22 gate-level runs; 99.72%, 99.71%; 93.3% | `spmv_slice_full4`, commit 9e08319 |
 | Control outputs after reset, four-state run | none unknown | none in 424 checks | `make check-four-state`, CI |
-| Slice sign-off (timing at SS, TT and FF in both modes, electrical, port skew, DRC, LVS, grid, IR, power) | SIGNOFF PASS | **SIGNOFF PASS**, 28 items: setup +2.1 ps, hold +7.8 ps at FF, port registers within 32.2 ps of their mean, IR 0.36%, 73.13 mW | `spmv_slice_s17`, flow of commit 86e8b55 (runs/spmv_slice_route_6.rst) |
+| Slice sign-off (timing at SS, TT and FF in both modes, electrical, port skew, DRC, LVS, grid, IR, power) | SIGNOFF PASS | **SIGNOFF PASS**, 28 items: setup +2.1 ps, hold +7.8 ps at FF (estimates), port registers within 32.2 ps of their mean, IR 0.36%, 73.13 mW (estimate) | `spmv_slice_s17`, flow of commit 86e8b55 (runs/spmv_slice_route_6.rst) |
 | Slice utilization, SLVT share, clock gating, scan shift | 54% within 4 points; at most 32%; at least 92%; every chain | 57.1%; 22.3%; 99.7%; 8 chains shift: pass | own checks on the slice of `spmv_slice_s17` |
-| Engine setup and hold at SS, TT and FF, both modes | met | setup +4.3 ps at SS (outputs -1.3 ps on `y_tvalid`: open); hold +19.6, +14.3 and +9.7 ps | `spmv_engine_eco3` |
-| Engine port registers off their mean; clock-pin slew | 58.8 ps at SS, TT and FF; 60 ps at TT | 47.8, 38.7 and 33.2 ps; 44.1 ps | `spmv_engine_eco3` |
+| Engine setup and hold at SS, TT and FF, both modes | met | setup +4.3 ps at SS (outputs -1.3 ps on `y_tvalid`: open); hold +19.6, +14.3 and +9.7 ps, all estimates | `spmv_engine_eco3` |
+| Engine port registers off their mean; clock-pin slew | 58.8 ps at SS, TT and FF; 60 ps at TT | 47.8, 38.7 and 33.2 ps (estimates); 44.1 ps | `spmv_engine_eco3` |
 | Engine slew and capacitance | 320 ps; Liberty's | 4 pins over at SS (the enable net of one clock gate, 341 ps): open; capacitance met | `spmv_engine_eco3` |
 | Engine routing, DRC, LVS | no violation | routing and shorts clean; DRC pass; 1,560 wells judged without the slices' taps ('tool:') | `spmv_engine_eco3`; DRC in `spmv_engine_full3` |
 | Engine static IR drop at full load | 1.8% a rail | VDD 3.17%, VSS 2.67% (slices fed at one terminal; y RAMs at 3.43 mW): open; stand-in with spread slice loads and 1 mW RAMs: VDD 2.64%, VSS 1.57% | `spmv_engine_eco3`; `make engine-ir-spread` (runs/spmv_engine_ir_3.rst) |
 | Engine power at idle, 40% duty and full load | standard cells at most 15% and 55% of full load | 302.73, 328.78 and 332.54 mW (estimates); standard cells of the engine with its slices 1.9% and 48.8%: pass | `spmv_engine_power_idle`, `_duty40`, `_workload`; `make check-power-ratio` |
 | Engine utilization, SLVT share, clock gating, scan shift, RAM enables in idle cycles | 52% within 4 points; at most 32%; at least 92%; every chain; none | 52.8%; 20.9% with the slices; pass; 40 chains shift; none | `make own-checks` on the third round |
-| Flat timing across the hierarchy | setup and hold met at SS and FF | FAIL on the third round: setup -78.9 ps flat at SS (across a slice's edge -35.7 ps), hold -2.0 ps at FF (across an edge +3.2 ps) | `make check-flat-timing` (second round: -166.8 ps and -2.0 ps) |
+| Flat timing across the hierarchy | setup and hold met at SS and FF | FAIL on the third round: setup -78.9 ps flat at SS (across a slice's edge -35.7 ps), hold -2.0 ps at FF (across an edge +3.2 ps), all estimates | `make check-flat-timing` (second round: -166.8 ps and -2.0 ps) |
+
+Figures marked as estimates rest on the RAMs' Liberty views, which the kit gives at the
+typical corner only and which timing reads at SS and FF as well.
 
 Open items, each with its figure and cause in signoff/pending:
 
@@ -64,7 +70,7 @@ The test command, which CI runs, is
 
 It runs the reference model's tests, the four-state reset run, `signoff` on both levels for
 the lock, the design description and the testbench (with coverage and mutants on the
-engine), the slice flow through placement with the floorplan, scan and placement checks,
+engine), the engine's testbench at three lanes a slice, the slice flow through placement with the floorplan, scan and placement checks,
 and sign-off's early run on each level. From a clean clone with an empty HOME it passed at commit 1af43c3 in 22.7 minutes.
 
 | Command | What it does |
