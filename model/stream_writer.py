@@ -190,9 +190,11 @@ def pack_pass(rows, block_sizes, lanes=LANES, extra_padding=None):
                     position = cursor[slice_index]
                     skipped = []
                     while position < len(entries[slice_index]) and entries[slice_index][position] is None:
+                        if empty_block[slice_index][position] >= started_blocks:
+                            break
                         skipped.append(EMPTY_BLOCK)
                         position += 1
-                    if position == len(entries[slice_index]):
+                    if position == len(entries[slice_index]) or entries[slice_index][position] is None:
                         data |= PAD_LANE << shift
                         continue
                     row = entries[slice_index][position]
