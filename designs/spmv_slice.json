@@ -1,6 +1,7 @@
 {
   "top": "spmv_slice",
   "files": [
+    "rtl/common/spmv_config_pkg.sv",
     "rtl/slice/slice_datapath_pkg.sv",
     "rtl/common/clock_gate.sv",
     "rtl/common/x_bank.sv",

@@ -703,6 +703,10 @@ first estimate: four lanes in each of four slices give the 16 lane copies of the
 40 RAMs (32 x banks and 8 y banks) and 16 nonzeros a cycle, which the throughput target of
 15.8 nonzeros a cycle on rows of four needs. Three lanes would give 12 a cycle.
 
+``LANES`` is set once, in the package ``spmv_config_pkg``, which the engine, its slices and
+the testbench read. The engine instantiates its slices with no parameter override, as a
+hardened block must be, so its slices always have its lane count.
+
 The slice's width is not set by its RAM row, which needs 174.85 um (four pairs of
 2 x 16.72 um around a 7.56 um pin channel, three gaps and two edges), or 192.5 um with
 the 12 um channels. It is set so that the engine comes near 4.5 to 1: a west column, four

@@ -7,8 +7,13 @@ The engine built with ``LANES`` = 3 instantiated its four slices without passing
 so each slice was elaborated with four lanes. Its 192-bit nonzero input took the engine's
 144-bit lane group zero-extended, and every beat had a fourth lane with pad bit 0, value
 +0.0 and column 0. That lane took the slot's next row or the next nonzero of the open row,
-and at the pass end it met the end-of-pass entry and raised ``ORDER``. The engine now
-passes ``LANES`` to the four slice instances.
+and at the pass end it met the end-of-pass entry and raised ``ORDER``. ``LANES`` now lives
+in one package, ``spmv_config_pkg``, which the engine, the slice and the bench read, and the
+engine instantiates its slices with no parameter override. Passing ``LANES`` to the slice
+instances was tried first: sign-off's design check of the slice, whose bench is the engine's,
+failed it (``bench/parameters: 4 overrides of the design's parameters:
+rtl/engine/spmv_engine.sv:388 spmv_slice #``), since a hardened block is instantiated with
+no parameter override.
 
 A pass of more than ten blocks of one to three rows hung. The row-length distributor takes
 a beat only when every slice's queue has room, and a slice's queue also holds a block's end
@@ -38,10 +43,9 @@ for ``blocks120``, in ``backpressure`` with random gaps and random ``y_tready``:
 * ``rows0`` to ``rows3``: 4,000 rows of one length in blocks of 1,024 rows, for the result
   rate of short rows (``FIGURE results_per_cycle_rowsN``).
 
-The engine's bench also runs at three lanes (``make -C tests/engine lanes3``, part of
-``make check``): a copy of the bench with ``LANES`` passed to the engine reads the cases of
-``tests/cases/lanes3`` in the ``workload``, ``short``, ``backpressure`` and ``reload`` runs.
-Sign-off's bench runs the engine at its default parameters only.
+The engine's bench also runs at three lanes (``make check-lanes3``, part of ``make check``):
+it is built with a copy of ``spmv_config_pkg`` that sets ``LANES`` = 3, reads the cases of
+``tests/cases/lanes3`` and runs ``workload``, ``short``, ``backpressure`` and ``reload``.
 
 Before and after
 ----------------
@@ -76,7 +80,7 @@ The old writer gave 12, 200 and 164 row-length beats for the three passes; the n
 6, 100 and 70. Of the earlier cases only ``short`` changed (its row-length stream).
 
 Result rate of short rows, rows a slice takes a cycle over the nonzero stream's window
-(``short`` run; four lanes in ``build/signoff/spmv_engine_function3``, three lanes in
+(``short`` run; four lanes in ``build/signoff/spmv_engine_function4``, three lanes in
 ``make -C tests/engine lanes3``):
 
 .. list-table::
@@ -107,16 +111,17 @@ Netlist
 ``make engine-slice-abstract engine-synth`` with the engine's RTL before and after the change,
 each in a build folder of its own and on the same slice abstract (of the placed slice), wrote
 netlists of 91,529 lines that differ only in the ``src`` attributes of the top module and of
-the four slice instances (file name and column). The slice's Liberty cell has no parameters,
-so the engine's synthesis drops the ``LANES`` passed to it (slang's
-``-Wno-undefined-param-override``, ``flow/spmv_engine/config.mk``). The four-lane layout,
-its ECO rounds and its sign-off figures therefore stand for the changed RTL.
+the four slice instances (file name and line). The slice's
+synthesis (``make slice-final-result``, synthesis stage) wrote a netlist identical to the one
+of the RTL before the change (333,339 lines).
+The four-lane layout, its ECO rounds and its sign-off figures therefore stand for the changed
+RTL.
 
 Sign-off runs
 -------------
 
 ``signoff run signoff/spmv_engine.toml --only lock,design,bench,coverage,mutants -j 4 --out
-build/signoff/spmv_engine_function3``: SIGNOFF PARTIAL, five groups pass.
+build/signoff/spmv_engine_function4``: SIGNOFF PARTIAL, five groups pass.
 
 .. list-table::
    :header-rows: 1
@@ -135,7 +140,9 @@ build/signoff/spmv_engine_function3``: SIGNOFF PARTIAL, five groups pass.
      - 90% (18 of 20), survivors 94 and 100
 
 The four survivors are those of run record *Surviving mutants and the bench's new checks*,
-with the same draw.
+with the same draw. The slice's ``signoff run signoff/spmv_slice.toml --only lock,design,bench
+--out build/signoff/spmv_slice_function3`` passes its three groups (14 of 14 bench items, the
+slice tested as the engine's four instances). The four-state reset run passes (424 checks).
 
 Not run on this change: the gate-level runs, equivalence on the final netlist and the layout
 checks, which need the engine's routed database.

@@ -26,7 +26,7 @@ module spmv_engine_tb;
   localparam int HELD_LOW = 2;
   localparam int READY_GAPS = 3;
 
-  localparam int LANES = 4;
+  localparam int LANES = spmv_config_pkg::LANES;
   localparam int SLICES = 4;
   localparam int NZ_LANES = LANES * SLICES;
 
@@ -297,7 +297,7 @@ module spmv_engine_tb;
   task automatic load_case(input string name);
     string folder;
     int handle;
-    folder = {"tests/cases/", name, "/"};
+    folder = {LANES == 3 ? "tests/cases/lanes3/" : "tests/cases/", name, "/"};
     case_name = name;
 
     // Read the case summary

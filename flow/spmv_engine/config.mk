@@ -10,10 +10,6 @@ ENGINE_RTL_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv)) \
 export VERILOG_FILES = $(ENGINE_RTL_FILES)
 export SYNTH_BLACKBOXES = spmv_slice
 
-# The slice is read as its Liberty cell, which has no parameters, so slang drops the LANES
-# that the engine passes to it. The slice is hardened at the engine's default of four lanes.
-export SYNTH_SLANG_ARGS = -Wno-undefined-param-override
-
 # Macros: y RAMs and the slice's abstract
 ENGINE_SLICE_LEF ?= $(PROJECT_DIR)/build/spmv_engine/slice/spmv_slice.lef
 ENGINE_SLICE_LIB ?= $(PROJECT_DIR)/build/spmv_engine/slice/spmv_slice_slow.lib

@@ -1,6 +1,7 @@
 // Polmont-SPMV engine
-module spmv_engine #(
-  parameter int LANES = 4,
+module spmv_engine
+  import spmv_config_pkg::LANES;
+#(
   parameter int SCAN_CHAINS = 40
 ) (
   // core clock and reset
@@ -385,7 +386,7 @@ module spmv_engine #(
   );
 
   // Slices
-  spmv_slice #(.LANES(LANES)) u_slice_0 (
+  spmv_slice u_slice_0 (
     .clk        (engine_clk),
     .rst_n      (slice_rst_n[0]),
     .nz_valid   (slice_nz_valid[0]),
@@ -418,7 +419,7 @@ module spmv_engine #(
     .scan_out   (slice_scan_out[SLICE_CHAINS*0 +: SLICE_CHAINS])
   );
 
-  spmv_slice #(.LANES(LANES)) u_slice_1 (
+  spmv_slice u_slice_1 (
     .clk        (engine_clk),
     .rst_n      (slice_rst_n[1]),
     .nz_valid   (slice_nz_valid[1]),
@@ -451,7 +452,7 @@ module spmv_engine #(
     .scan_out   (slice_scan_out[SLICE_CHAINS*1 +: SLICE_CHAINS])
   );
 
-  spmv_slice #(.LANES(LANES)) u_slice_2 (
+  spmv_slice u_slice_2 (
     .clk        (engine_clk),
     .rst_n      (slice_rst_n[2]),
     .nz_valid   (slice_nz_valid[2]),
@@ -484,7 +485,7 @@ module spmv_engine #(
     .scan_out   (slice_scan_out[SLICE_CHAINS*2 +: SLICE_CHAINS])
   );
 
-  spmv_slice #(.LANES(LANES)) u_slice_3 (
+  spmv_slice u_slice_3 (
     .clk        (engine_clk),
     .rst_n      (slice_rst_n[3]),
     .nz_valid   (slice_nz_valid[3]),

@@ -2,7 +2,7 @@
 module spmv_slice
   import slice_datapath_pkg::*;
 #(
-  parameter int LANES = 4,
+  parameter int LANES = spmv_config_pkg::LANES,
   parameter int SCAN_CHAINS = 8
 ) (
   input  logic                   clk,

@@ -5,6 +5,7 @@ BUILD := $(ROOT)/build/engine_bench/lanes3
 PYTHON ?= python3
 VERILATOR := verilator --binary --timing -j 4 --threads 1 -Wno-fatal --timescale 1ns/1ps
 DESIGN := $(ROOT)/designs/spmv_engine.json
+CONFIG := $(ROOT)/rtl/common/spmv_config_pkg.sv
 ENGINE_RTL := $(addprefix $(ROOT)/,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['files']))"))
 BENCH := $(addprefix $(ROOT)/,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['bench']['files']))"))
 PLATFORM_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -13,21 +14,16 @@ TESTS := workload short backpressure reload
 
 .PHONY: lanes3
 
-# Copy the bench with LANES = 3 passed to the engine and the cases of tests/cases/lanes3.
-# Sign-off's bench runs the engine at its default parameters, so the override lives only in this copy.
-$(BUILD)/spmv_engine_tb.sv: $(ROOT)/tb/spmv_engine_tb.sv
+# Copy the size package with LANES = 3, which the engine, its slices and the bench all read
+$(BUILD)/spmv_config_pkg.sv: $(CONFIG)
 	@mkdir -p $(BUILD)
-	sed -e 's/^  localparam int LANES = 4;/  localparam int LANES = 3;/' \
-	    -e 's/^  spmv_engine dut (/  spmv_engine #(.LANES(LANES)) dut (/' \
-	    -e 's|folder = {"tests/cases/", name, "/"};|folder = {"tests/cases/lanes3/", name, "/"};|' $< > $@.tmp
-	@for edit in 'localparam int LANES = 3;' 'spmv_engine #(.LANES(LANES)) dut (' '"tests/cases/lanes3/"'; do \
-	  grep -qF "$$edit" $@.tmp || { echo "lanes3: the bench copy lacks '$$edit'"; rm -f $@.tmp; exit 1; }; \
-	done
+	sed 's/^  localparam int LANES = 4;/  localparam int LANES = 3;/' $< > $@.tmp
+	@grep -q '^  localparam int LANES = 3;' $@.tmp || { echo "lanes3: the package copy does not set LANES = 3"; rm -f $@.tmp; exit 1; }
 	mv $@.tmp $@
 
-$(BUILD)/Vspmv_engine_tb: $(BUILD)/spmv_engine_tb.sv $(ENGINE_RTL) $(SIM_MODELS) $(BENCH)
-	$(VERILATOR) --top-module spmv_engine_tb -Mdir $(BUILD)/obj $(SIM_MODELS) $(ENGINE_RTL) \
-	  $(filter-out %/spmv_engine_tb.sv,$(BENCH)) $(BUILD)/spmv_engine_tb.sv -v $(PLATFORM_CELLS) > $(BUILD)/build.log 2>&1 \
+$(BUILD)/Vspmv_engine_tb: $(BUILD)/spmv_config_pkg.sv $(ENGINE_RTL) $(SIM_MODELS) $(BENCH)
+	$(VERILATOR) --top-module spmv_engine_tb -Mdir $(BUILD)/obj $(BUILD)/spmv_config_pkg.sv \
+	  $(filter-out $(CONFIG),$(ENGINE_RTL)) $(SIM_MODELS) $(BENCH) -v $(PLATFORM_CELLS) > $(BUILD)/build.log 2>&1 \
 	  || { tail -n 30 $(BUILD)/build.log; exit 1; }
 	cp $(BUILD)/obj/Vspmv_engine_tb $@
 

@@ -30,7 +30,7 @@ otherwise.
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
 | Throughput, workload run and rows of four | at least 15.8 nonzeros a cycle | 15.987 and 16.000 | bench of `spmv_engine_full3` |
-| Engine bench, line and branch coverage, mutants | all pass; 90% each; 85% | 15 of 15; 99.84%, 99.83%; 93.3% | `spmv_engine_function3` (runs/function_3.rst) |
+| Engine bench, line and branch coverage, mutants | all pass; 90% each; 85% | 15 of 15; 99.84%, 99.83%; 93.3% | `spmv_engine_function4` (runs/function_3.rst) |
 | Engine gate-level runs | all pass | 22 of 22, on the bench before the cases of runs/function_3.rst | `spmv_engine_full3` |
 | Engine bench at three lanes a slice | all pass | 4 of 4 runs, 11.992 nonzeros a cycle | `make check-lanes3`, CI |
 | Slice bench, coverage, mutants | all pass; 90% each; 85% | 14 of 14, 22 of 22 gate-level runs; 99.72%, 99.71%; 93.3% | `spmv_slice_full4`, commit 9e08319 |
