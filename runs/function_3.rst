@@ -140,9 +140,11 @@ build/signoff/spmv_engine_function4``: SIGNOFF PARTIAL, five groups pass.
      - 90% (18 of 20), survivors 94 and 100
 
 The four survivors are those of run record *Surviving mutants and the bench's new checks*,
-with the same draw. The slice's ``signoff run signoff/spmv_slice.toml --only lock,design,bench
---out build/signoff/spmv_slice_function3`` passes its three groups (14 of 14 bench items, the
-slice tested as the engine's four instances). The four-state reset run passes (424 checks).
+with the same draw. The slice's ``signoff run signoff/spmv_slice.toml --only
+lock,design,bench,coverage,mutants --out build/signoff/spmv_slice_function4`` passes its five
+groups: 14 of 14 bench items (the slice tested as the engine's four instances), lines 99.717%
+and branches 99.712%, mutants 90% (27 of 30) and 85% for control (17 of 20), whose survivors
+14, 26, 31, 99, 100 and 113 are those of the same run record. The four-state reset run passes (424 checks).
 
 Not run on this change: the gate-level runs, equivalence on the final netlist and the layout
 checks, which need the engine's routed database.
