@@ -194,7 +194,7 @@ bench runs are named by their ``+test`` plusarg, and their results are in the RE
    * - DR-17
      - With three lanes, the lane-to-slice rule has no meaning.
      - Lanes ``LANES``s to ``LANES``s + ``LANES`` - 1 go to slice s.
-     - none needed
+     - ``make check-lanes3``
    * - DR-18
      - The paper pads each row to whole beats, while the plan packs several rows into one.
      - The paper is cited for the interleaving only, and the packing is defined in the
