@@ -76,7 +76,7 @@ is closed with ``0x8000`` in its free fields, and the new fields start the next 
 continuing into further beats if a slice has more than two. The last row-length beat
 carries ``rl_tlast``.
 
-Every entry of block b, in every slice, then lies in an earlier row-length beat than the
+Every entry of block b, in every slice, then lies in no later row-length beat than the
 first row of block b+2, as the specification's *Two open blocks* requires.
 
 A pass with no row sends one nonzero beat of padding with ``nz_tlast`` and one row-length
@@ -354,9 +354,10 @@ engine must be set up again.
    * - ``rst_n``
      - stops the streams, empties every queue and pipeline and returns every engine
        register to its reset value
-     - an APB access pending across the reset ends with ``pslverr``, unless the core took it
-       before the reset, an access while the core is in reset ends at once with ``pslverr``,
-       and ``BRIDGE.CORE_RESET`` is set
+     - an APB access pending across the reset ends with ``pslverr``, or normally up to four
+       ``pclk`` cycles after ``rst_n`` falls if the core took it before the reset, an access
+       while the core is in reset ends at once with ``pslverr``, and ``BRIDGE.CORE_RESET`` is
+       set
    * - ``presetn``
      - the APB port takes no access, an access in progress is dropped, and ``irq`` is held
        low. An access may start in the first ``pclk`` cycle after ``presetn`` rises. It ends

@@ -123,8 +123,8 @@ The stream writer fills the fields in the order of the nonzero beats in which th
 start. It walks the nonzero beats in order, and puts the fields of a beat into the current
 row-length beat while every slice's new fields fit. Otherwise it closes the beat with
 unused fields and opens the next one. A per-slice queue then holds only rows that its slice
-reaches with beats it has already been sent, and every entry of block b lies ahead of the
-first row of block b+2, so the two streams cannot deadlock with queues of a few entries.
+reaches with beats it has already been sent, and every entry of block b lies no later than
+the first row of block b+2, so the two streams cannot deadlock with queues of a few entries.
 
 Packing
 ~~~~~~~
@@ -163,10 +163,10 @@ The stream writer keeps to these rules, so that a legal stream never waits forev
   earlier block.
 * A row of block b+2 starts only in a later nonzero beat than the beat in which the last row
   of block b ends, in any slice. The lanes after that last row are padding.
-* Every entry of block b, in every slice, lies in an earlier row-length beat than the first
+* Every entry of block b, in every slice, lies in no later row-length beat than the first
   row of block b+2. The engine takes a row-length beat only when every slice's queue has
-  room, so an entry of block b behind a queue of rows that wait for block b's bank is never
-  taken.
+  room, and then takes the whole beat, so an entry of block b behind a queue of rows that
+  wait for block b's bank is never taken.
 
 A slice takes a ``0x8001`` entry as soon as it reaches the head of its length queue and
 the bank's credit is there, without holding a beat. A credit is a count of 0 to 2, so that

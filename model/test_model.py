@@ -428,8 +428,8 @@ def test_row_lengths_follow_nonzero_beats():
 
 
 def block_entry_violations(rl_beats):
-    # Count blocks b with an entry in a row-length beat at or after the first beat that carries
-    # a row of block b + 2, in any slice. Such an entry can wait behind rows that wait for it.
+    # Count blocks b with an entry in a row-length beat after the first beat that carries a row
+    # of block b + 2, in any slice. Such an entry can wait behind rows that wait for it.
     violations = 0
     for beats in engine.split_passes(rl_beats, "row-length"):
         closed = [0] * engine.SLICES
@@ -448,12 +448,12 @@ def block_entry_violations(rl_beats):
                     if code == engine.EMPTY_BLOCK or code & engine.LAST_ROW_FLAG:
                         closed[s] += 1
         violations += sum(1 for block, index in last_entry.items()
-                          if block + 2 in first_row and index >= first_row[block + 2])
+                          if block + 2 in first_row and index > first_row[block + 2])
     return violations
 
 
 def test_block_entries_lead_later_blocks():
-    # Every slice's entries of block b come before the first row of block b + 2
+    # Each slice's entries of block b lie in no later row-length beat than block b + 2's first row
     for lanes, builders in ((engine.LANES, make_cases.BUILDERS), (3, make_cases.LANES3_BUILDERS)):
         for builder in builders:
             case = make_cases.build(builder, lanes)
