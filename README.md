@@ -72,8 +72,7 @@ The test command, which CI runs, is
 It runs the reference model's tests, the four-state reset run, `signoff` on both levels for
 the lock, the design description and the testbench (with coverage and mutants on the
 engine), the engine's testbench at three lanes a slice, the slice flow through placement with the floorplan, scan and placement checks,
-and sign-off's early run on each level. From a clean clone with an empty HOME it passed at commit 5a1e638 in 52 minutes, on a
-machine that was running the slice's flow at the same time.
+and sign-off's early run on each level. From a clean clone with an empty HOME it passed at commit c8a615c in 38 minutes.
 
 | Command | What it does |
 |---|---|
