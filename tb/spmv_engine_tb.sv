@@ -30,6 +30,9 @@ module spmv_engine_tb;
   localparam int SLICES = 4;
   localparam int NZ_LANES = LANES * SLICES;
 
+  // Core resets, one a cycle, across a pass of small blocks (reset_core)
+  localparam int RESET_SWEEP_CYCLES = 40;
+
   // Watchdog limits in clk cycles
   localparam int STALL_LIMIT = 20000;
   localparam longint CYCLE_LIMIT = 400000;
@@ -692,6 +695,34 @@ module spmv_engine_tb;
       take_notice(step == 39);
     end
     clear_totals();
+
+    // A core reset in each of RESET_SWEEP_CYCLES consecutive cycles of a pass of blocks of one to three
+    // rows, a window longer than the time between the blocks' ends in this pass, so that some resets
+    // fall as a slice's block ends; then a case of large blocks from the start. The reset must empty
+    // every queue (specification, Clocks, resets and modes): a row count of a small block left over
+    // from before it would cut the first block of the restarted case short.
+    for (int delay = 0; delay < RESET_SWEEP_CYCLES; delay++) begin
+      begin_phase($sformatf("reset_core: core reset %0d cycles after the 20th nonzero beat of blocks120, then rows4 from the start",
+                            delay));
+      enable_engine();
+      load_case("blocks120");
+      start_case(BACK_TO_BACK, BACK_TO_BACK, BACK_TO_BACK);
+      while (nz_source.accepted < 20)
+        @(posedge clk);
+      wait_clk(delay);
+      #0.3;
+      rst_n = 1'b0;
+      #3.0;
+      load_case("rows4");
+      start_case(BACK_TO_BACK, BACK_TO_BACK, BACK_TO_BACK);
+      monitor.clear_passes();
+      clear_totals();
+      rst_n = 1'b1;
+      take_core_reset_notice();
+      expect_register(CTRL, 32'h0, "CTRL after a core reset in a pass of small blocks");
+      enable_engine();
+      finish_case(1'b1);
+    end
 
     // Reset while idle, then an access and a beat in the first cycle after it
     begin_phase("reset_core: core reset while idle, access and beats in the first cycle after it");
