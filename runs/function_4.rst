@@ -57,6 +57,9 @@ A scratch copy of the bench that runs one reset of the window at a time, given b
 37 of 0 to 39, and for 41, 69 and 73 in a further run of 24 to 80; every other reset of
 those windows passed.
 
+The copy without the clear was built once more with the committed bench (after the edit
+named under *Sign-off runs*) and failed ``reset_core`` with the same message.
+
 The project's four-state run in Icarus (``scripts/four_state_check.sh``) on a clone with the
 same change passes (424 checks): the register holds an unknown value through the first reset,
 and the queue's ``if (push)`` treats an unknown as false, so no unknown reaches a control
@@ -75,7 +78,7 @@ build/signoff/spmv_engine_function5``: SIGNOFF PARTIAL, five groups pass.
      - Result
    * - Bench runs
      - 15 of 15 items, 15.987 nonzeros a cycle on the workload, 16.000 on rows of four;
-       ``reset_core`` 94,531 cycles
+       ``reset_core`` 94,531 cycles (the longest run)
    * - Lines covered
      - 99.839%
    * - Branches covered
@@ -87,10 +90,15 @@ build/signoff/spmv_engine_function5``: SIGNOFF PARTIAL, five groups pass.
 
 ``signoff run signoff/spmv_slice.toml --only lock,design,bench,coverage,mutants -j 6 --out
 build/signoff/spmv_slice_function5``: SIGNOFF PARTIAL, five groups pass: 14 of 14 bench items,
-lines 99.717% and branches 99.712%, mutants 93.3% (28 of 30, survivors 26 and 31) and 85%
-for control (17 of 20, survivors 99, 100 and 113). Mutant 14 of the slice's draw, which
-changes a clock gate's test enable, was set aside by sign-off's rule for scan-mode mutants
-and redrawn, so the slice's figure for all mutants reads 93.3% where the earlier run read 90%.
+lines 99.717% and branches 99.712%, mutants 90% (27 of 30, survivors 14, 26 and 31) and 85%
+for control (17 of 20, survivors 99, 100 and 113).
+
+Both runs read the bench as committed. A first pair of the same runs, on the bench before its
+last edit (which moved four repeated lines into the task ``restart_case`` and changed no
+stimulus), gave the same figures except one: the slice's run set mutant 14, which inverts a
+clock gate's test enable, aside by sign-off's rule for scan-mode mutants and redrew it, and
+read 93.3% for all mutants. The run on the committed bench kept it as a survivor. The
+figures above are those of the runs on the committed bench.
 
 The survivors are those of run record *Surviving mutants and the bench's new checks*, with
 the same draw. The removed clear of ``block_in_valid_q`` is not among sign-off's drawn mutants

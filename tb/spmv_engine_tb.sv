@@ -391,6 +391,14 @@ module spmv_engine_tb;
     return real'(counts[4]) / real'(nz_source.last_cycle - nz_source.first_cycle + 1);
   endfunction
 
+  // Offer a case from its start with the pass and case totals cleared, as after a core reset
+  task automatic restart_case(input string name);
+    load_case(name);
+    start_case(BACK_TO_BACK, BACK_TO_BACK, BACK_TO_BACK);
+    monitor.clear_passes();
+    clear_totals();
+  endtask
+
   // Resets
   task automatic reset_both();
     rst_n = 1'b0;
@@ -558,10 +566,7 @@ module spmv_engine_tb;
 
         // Offer the restarted case in reset, so its first beats stand in the first cycle after it
         #20.0;
-        load_case("rows4");
-        start_case(BACK_TO_BACK, BACK_TO_BACK, BACK_TO_BACK);
-        monitor.clear_passes();
-        clear_totals();
+        restart_case("rows4");
         #40.0;
         rst_n = 1'b1;
         @(posedge clk);
@@ -713,10 +718,7 @@ module spmv_engine_tb;
       #0.3;
       rst_n = 1'b0;
       #3.0;
-      load_case("rows4");
-      start_case(BACK_TO_BACK, BACK_TO_BACK, BACK_TO_BACK);
-      monitor.clear_passes();
-      clear_totals();
+      restart_case("rows4");
       rst_n = 1'b1;
       take_core_reset_notice();
       expect_register(CTRL, 32'h0, "CTRL after a core reset in a pass of small blocks");
@@ -730,10 +732,7 @@ module spmv_engine_tb;
     wait_clk(200);
     rst_n = 1'b0;
     #17.9;
-    load_case("short");
-    start_case(BACK_TO_BACK, BACK_TO_BACK, BACK_TO_BACK);
-    monitor.clear_passes();
-    clear_totals();
+    restart_case("short");
     #15.0;
     rst_n = 1'b1;
     fork

@@ -30,11 +30,11 @@ otherwise.
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
 | Throughput, workload run and rows of four | at least 15.8 nonzeros a cycle | 15.987 and 16.000 | bench of `spmv_engine_full3` |
-| Engine bench, line and branch coverage, mutants | all pass; 90% each; 85% | 15 of 15; 99.84%, 99.83%; 93.3% | `spmv_engine_function4` (runs/function_3.rst) |
-| Engine gate-level runs | all pass | 22 of 22, on the bench before the cases of runs/function_3.rst | `spmv_engine_full3` |
+| Engine bench, line and branch coverage, mutants | all pass; 90% each; 85% | 15 of 15; 99.84%, 99.83%; 93.3% | `spmv_engine_function5` (runs/function_4.rst) |
+| Engine gate-level runs | all pass | 22 of 22, on the bench before the cases of runs/function_3.rst and the reset phase of runs/function_4.rst | `spmv_engine_full3` |
 | Engine bench at three lanes a slice | all pass | 4 of 4 runs, 11.992 nonzeros a cycle | `make check-lanes3`, CI |
-| Slice bench, coverage, mutants | all pass; 90% each; 85% | 14 of 14; 99.72%, 99.71%; 90.0% | `spmv_slice_function4` (runs/function_3.rst) |
-| Slice gate-level runs | all pass | 22 of 22, on the bench before the cases of runs/function_3.rst | `spmv_slice_full4`, commit 9e08319 |
+| Slice bench, coverage, mutants | all pass; 90% each; 85% | 14 of 14; 99.72%, 99.71%; 90.0% | `spmv_slice_function5` (runs/function_4.rst) |
+| Slice gate-level runs | all pass | 22 of 22, on the bench before the cases of runs/function_3.rst and the reset phase of runs/function_4.rst | `spmv_slice_full4`, commit 9e08319 |
 | Control outputs after reset, four-state run | none unknown | none in 424 checks | `make check-four-state`, CI |
 | Slice sign-off (timing at SS, TT and FF in both modes, electrical, port skew, DRC, LVS, grid, IR, power) | SIGNOFF PASS | **SIGNOFF PASS**, 28 items: setup +2.1 ps, hold +7.8 ps at FF (estimates), port registers within 32.2 ps of their mean, IR 0.36%, 73.13 mW (estimate) | `spmv_slice_s17`, flow of commit 86e8b55 (runs/spmv_slice_route_6.rst) |
 | Slice utilization, SLVT share, clock gating, scan shift | 54% within 4 points; at most 32%; at least 92%; every chain | 57.1%; 22.3%; 99.7%; 8 chains shift: pass | own checks on the slice of `spmv_slice_s17` |
