@@ -72,7 +72,7 @@ The test command, which CI runs, is
 It runs the reference model's tests, the four-state reset run, `signoff` on both levels for
 the lock, the design description and the testbench (with coverage and mutants on the
 engine), the engine's testbench at three lanes a slice, the slice flow through placement with the floorplan, scan and placement checks,
-and sign-off's early run on each level. From a clean clone with an empty HOME it passed at commit c8a615c in 38 minutes.
+and sign-off's early run on each level. From a clean clone with an empty HOME it passed at commit 1c18854 in 29 minutes.
 
 | Command | What it does |
 |---|---|
